@@ -65,7 +65,8 @@ of each of ``DY``, Cb and Cr:
   512.
 - Left column ``LY[y]``, ``LCb[y]``, ``LCr[y]``. These are column 7 of ``DY``
   of the region to the left and the right columns of its reconstructed Cb
-  and Cr. For the first region of a row they are all 512.
+  and Cr. The regions with ``rx`` = 0 in the first CTU of a row have no
+  region to their left, and their left column is all 512.
 
 Reconstructed chroma reaches the engine on ``s_nbr`` after the encoder has
 chosen a region's mode. ``DY`` of neighbours is kept by the engine itself.

@@ -1,0 +1,76 @@
+=================
+Integration notes
+=================
+
+``cpe`` is a hard macro that you place four times in a column on the
+encoder die, one copy per CTU row in wavefront order. Copy 0 runs rows 0, 4,
+8 and so on. This page gives what the top level must provide around the
+copies. Ports and registers are in the interface specification.
+
+Views
+=====
+
+The block is handed over as GDS, an abstract LEF, Liberty models at SS, TT
+and FF, the netlist, SPEF and the SDC of each mode. The Liberty models are
+written from the routed database, one corner in each session and from an
+SDC without a driving cell, so that the clock port's driver is not counted
+into every arc.
+
+Placement and abutment
+======================
+
+Copies abut north to south. Bit ``i`` of ``north_data`` and of
+``south_data`` lie at the same x offset on M5, and so do the valid and ready
+pins, so that the south pins of one copy touch the north pins of the copy
+below. No top-level wiring or buffering is possible on that path, so its
+timing is closed inside the block:
+
+- The handoff inputs hold for 80 ps of clock skew between two abutted
+  copies at FF. You must keep the skew between the ``clk`` pins of
+  neighbouring copies under 80 ps at every corner.
+- Setup on the path from one copy's south flop to the next copy's north
+  flop takes about 150 ps of the 970 ps available at SS.
+
+Power
+=====
+
+The block's supply pins are M7 straps. M8 and M9 belong to the top, which
+must strap them over the block and connect to the M7 pins. The 3% static
+IR budget of each rail is split into 2.0% inside the block and 1.0% in the
+top's M8 and M9 grid. Each SRAM macro draws 3 mW.
+
+Clocks and resets
+=================
+
+``clk`` enters on the west edge at mid-height. The block's insertion delay
+is at most 350 ps, aimed at 300 ps, so that every copy presents the same
+latency. ``hclk`` is asynchronous to ``clk``.
+
+``hresetn`` must be released synchronously to ``hclk``, as AHB requires.
+The block has no synchronizer on it, so that a transfer in the first cycle
+after release is served. ``rst_n`` may change at any time. It must stay low
+for at least 4 ``clk`` cycles and ``hresetn`` for at least 2 ``hclk``
+cycles.
+
+Column of four
+==============
+
+Copy 3's south stream feeds copy 0's north port through the wrap. That
+wrap must pass through a top-level line store of one CTU row (24 words a
+CTU). Without it copy 0's four-CTU LINE window fills, back-pressure climbs
+the column, and every copy stalls near CTU 17 of its row on an 8K picture.
+
+Software writes ``ROW_NEXT`` of each copy for the copy's next row while
+``STATUS[0]`` reads 0. Row 0 of the picture runs with the first-row
+setting, which awaits no north line, and the last row with the last-row
+setting, which sends nothing south.
+
+Encoder loop
+============
+
+A region's first pass is admitted only after the reconstruction of the
+region before it has arrived on ``s_nbr``. Under saturated input a region
+takes 256 cycles. The 8K at 100 frames/s rate with four copies needs 308
+cycles a region, so the encoder's mode decision and reconstruction must
+return a region's edges on ``s_nbr`` within about 23 cycles of that region's
+last record, or the copy falls behind that rate.
