@@ -1,0 +1,33 @@
+// fakeregfile_128x64 model for the front unit bench
+
+// A read of the word being written, and every cycle without a read, gives
+// random data.
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [63:0] wdata_in,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in && !(wen_in && raddr_in == waddr_in)) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {$urandom, $urandom};
+    end
+  end
+
+endmodule
