@@ -423,6 +423,12 @@ static int natural_case(const char *dir, const char *name, uint64_t seed, int re
     g.c->cfg[CFG_CTU_COUNT] = ctus;
     g.c->cfg[CFG_ROW_NEXT_SECOND] = row_next_second;
     g.c->cfg[CFG_FLAGS] = flags;
+    /* flip every register bit against the defaults in two of the cases */
+    if (!strcmp(name, "north") || !strcmp(name, "ctu_step")) {
+        g.c->cfg[CFG_LAMBDA] = 0xFEFF;
+        g.c->cfg[CFG_RATE_LO] = ~(uint32_t)DEFAULT_RATE_LO;
+        g.c->cfg[CFG_RATE_HI] = 0xAA;
+    }
     scene_random(&g.picture, seed, 64 * ctus, 0, height > 64 && regions <= 16 * ctus ? 64 : height);
     if (build(&g))
         return -1;

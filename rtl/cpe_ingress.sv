@@ -212,17 +212,21 @@ module cpe_ingress (
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      if (beat_index[3] == 1'b0 && beat_index[0] == 1'b0) begin
-        src_first[40 * beat_index[2:1] +: 40] <= beat_data[39:0];
-        src_first[160 + 40 * beat_index[2:1] +: 40] <= beat_data[79:40];
+      for (int row = 0; row < 4; row++) begin
+        if (beat_index == 4'(2 * row)) begin
+          src_first[40 * row +: 40] <= beat_data[39:0];
+          src_first[160 + 40 * row +: 40] <= beat_data[79:40];
+        end
       end
       if (beat_index == 4'd7) begin
         cb_row3_right <= beat_data[39:0];
         cr_row3_right <= beat_data[79:40];
       end
-      if (beat_index[3] == 1'b1 && beat_index[0] == 1'b0) begin
-        cb_column3_lower[10 * beat_index[2:1] +: 10] <= beat_data[39:30];
-        cr_column3_lower[10 * beat_index[2:1] +: 10] <= beat_data[79:70];
+      for (int row = 0; row < 4; row++) begin
+        if (beat_index == 4'(8 + 2 * row)) begin
+          cb_column3_lower[10 * row +: 10] <= beat_data[39:30];
+          cr_column3_lower[10 * row +: 10] <= beat_data[79:70];
+        end
       end
     end
   end

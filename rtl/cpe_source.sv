@@ -34,9 +34,11 @@ module cpe_source (
   logic [159:0] next_cb, next_cr;
 
   always_ff @(posedge clk) begin
-    if (rd_valid[1]) begin
-      next_cb[40 * rd_row[1] +: 40] <= src_rd_data[39:0];
-      next_cr[40 * rd_row[1] +: 40] <= src_rd_data[79:40];
+    for (int row = 0; row < 4; row++) begin
+      if (rd_valid[1] && rd_row[1] == 2'(row)) begin
+        next_cb[40 * row +: 40] <= src_rd_data[39:0];
+        next_cr[40 * row +: 40] <= src_rd_data[79:40];
+      end
     end
   end
 
