@@ -157,7 +157,8 @@ Bits 63:40 are 0. A CTU's line is 24 words. The copy to the south takes the
 same words on ``north_*`` and keeps up to four CTUs of lines. It drops
 ``north_ready`` while all four CTU slots are full. A slot is freed when the
 region (``ry`` = 0, ``rx`` = 3) of its CTU has been admitted. In a first
-row no north words are awaited and any that arrive are taken and dropped.
+row no north words are awaited. Words that arrive meanwhile belong to the
+copy's next row, and are kept for it.
 
 Registers
 =========
@@ -229,14 +230,15 @@ Resets
 ``rst_n`` alone
 ---------------
 
-The core enters reset on the second rising edge of ``clk`` after ``rst_n``
-falls, and leaves it on the second rising edge after ``rst_n`` rises. From
-the first edge of reset, ``s_*_tready``, ``north_ready``, ``m_*_tvalid`` and
-``south_valid`` are low, so no transfer completes. A beat that completed
-before that edge is discarded with the rest of the core's state: passes,
+``rst_n`` passes a two-stage synchronizer, and the core's control flops
+clear on the third rising edge of ``clk`` at which ``rst_n`` is low. From
+that edge ``s_*_tready``, ``north_ready``, ``m_*_tvalid`` and
+``south_valid`` are low, so no transfer completes on the fourth edge or
+later. Release takes the same two stages. A beat that completed before the
+fourth edge is discarded with the rest of the core's state: passes,
 regions, FIFOs, the LINE window and the row position. After reset the core
 clears the histogram tags (128 cycles) and loads a configuration snapshot
-before it raises any ready. The outside restarts from the first region of
+before it raises any ready, about 132 cycles after ``rst_n`` rises. The outside restarts from the first region of
 a row. The AHB slave keeps running and its registers keep their values,
 which reach the core with the next snapshot. ``rst_n`` must stay low for at
 least 4 ``clk`` cycles.

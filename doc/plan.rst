@@ -474,6 +474,33 @@ neighbours. Signals may cross macros on M5 to M7. The grid is M1 and M2
 rails, M5 and M6 straps, and M7 straps that are the block's supply pins.
 M8 and M9 belong to the top.
 
+Size
+====
+
+The architecture estimated about 51,000 synthesized cells. The first
+synthesis of the full RTL at two SATD lanes (run record
+``runs/r01_first_synthesis.rst``) gave 139,814 cells, of which 9,402 are
+synthesis buffers that the floorplan removes, so the planned size is
+corrected to about 130,000 cells before placement. The locked ceiling is
+100,000 planned cells, which the size check allows 1.5 times, so the
+netlist lies about 7% under that bound.
+
+================== =========== =============================================
+group              ASAP7 cells main contents
+================== =========== =============================================
+``cpe_datapath``   80,000      32 four-tap filters, 32 linear samples and 32
+                               blends a cycle, two SATD lanes, source delay
+``cpe_core``       32,000      two regions of ``DY``, three retained blocks,
+                               linear model, FIFOs, cost and ranking
+``cpe_front``      20,000      skid buffers, gradient, region store
+``cpe_fabric``     500         AHB slave and crossing
+================== =========== =============================================
+
+ASAP7 has no flop with an enable and no mux cell, so every register with a
+load enable costs a flop and about two more cells. ``SATD_LANES`` stays at
+2: three lanes add about 3,400 cells and lie further from the planned size.
+Both values meet the latency.
+
 Budgets
 =======
 

@@ -1,0 +1,37 @@
+# Continuous integration: the README's test command is `make ci`
+
+CI_DIR := $(PROJECT_ROOT)/build/ci
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-model ci-cpe ci-pair ci-layout pair-synth
+
+ci: ci-model ci-cpe ci-pair ci-layout
+	@echo "CI: all checks passed"
+
+# Reference model self-check, and the committed cases against a fresh run
+ci-model:
+	$(MAKE) -f model/model.mk check
+
+# Lock, design, bench, mutants and coverage of the block
+ci-cpe: ci-model
+	signoff run signoff/cpe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/signoff-cpe
+
+# Lock, design, bench and mutants of the pair, and its constraints on its netlist
+ci-pair: pair-synth ci-model
+	signoff run signoff/cpe_pair.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/signoff-pair
+	signoff run signoff/cpe_pair.toml --early $(PROJECT_ROOT)/build/cpe_pair/1_synth.v \
+	  -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff-pair-early
+
+pair-synth: $(PROJECT_ROOT)/build/cpe_pair/1_synth.v
+
+$(PROJECT_ROOT)/build/cpe_pair/1_synth.v: flow/pair/synth.tcl rtl/cpe.sv rtl/cpe_pair.sv
+	yosys -q -c flow/pair/synth.tcl
+
+# Block through global placement with the flow's own checks, the floorplan
+# and scan targets, and the constraints on the placed database
+ci-layout:
+	$(MAKE) ci-place
+	signoff run signoff/cpe.toml --early $(BUILD_DIR)/ci/3_3_gpl.odb -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/signoff-cpe-early
