@@ -507,7 +507,7 @@ Budgets
 =================== ==================================================================
 item                budget
 =================== ==================================================================
-register to register 1000 ps less 30 ps uncertainty, 5% OCV at SS
+register path       1000 ps less 30 ps uncertainty, 5% OCV at SS
 west input          1000 - 400 - 30 = 570 ps from pin to flop
 east output         1000 - 500 - 30 = 470 ps from flop to pin
 handoff             1000 - 550 - 30 = 420 ps, in and out

@@ -9,7 +9,7 @@ can be built and tested against them.
 ================ ========================================================= ==========================
 group            units                                                     memories
 ================ ========================================================= ==========================
-``cpe_front``    ingress, context, luma downsampler, gradient, region store LINE0/1, CTX0/1, SRC0/1, HIST0/1
+``cpe_front``    ingress, context, downsampler, gradient, region store      LINE0/1, CTX0/1, SRC0/1, HIST0/1
 ``cpe_core``     reference and linear model, sequencer, egress
 ``cpe_datapath`` eight prediction lanes, fusion and residual, SATD lanes
 ``cpe_fabric``   AHB-Lite slave, configuration crossing

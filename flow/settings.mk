@@ -1,0 +1,41 @@
+# Layout settings for the stages after synthesis
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 2.16
+
+# Core outline in um, from the first synthesis of the RTL. Without the 9,367
+# synthesis buffers that the floorplan removes, its 129,051 cells take
+# 17,437 um2, and 1,456 um2 more as the flops become scan twins. With
+# 5,498 um2 of macros and about 174 um2 of taps they fill 53.7% of this core,
+# whose height is a multiple of 2.16 um and 1.303 times the width. Empty
+# both to derive the outline from the netlist again.
+export CORE_WIDTH = 187.272
+export CORE_HEIGHT = 244.080
+
+# Macros
+export MACRO_HALO = 2
+export MACRO_SPACING = 10
+
+# Taps and rows
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export PLACE_SITE = asap7sc7p5t
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export SCAN_CHAINS = 16
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export REPAIR_TNS_PERCENT = 5
+
+# Cells that placement and repair never pick. SLVT is barred during
+# repair_design and released for repair_timing.
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *_ASAP7_75t_R
+export SLVT_CELLS = *_ASAP7_75t_SL
