@@ -10,7 +10,7 @@ ci: ci-model ci-cpe ci-pair ci-layout
 
 # Reference model self-check, and the committed cases against a fresh run
 ci-model:
-	$(MAKE) -f model/model.mk check
+	$(MAKE) -j 1 -f model/model.mk check
 
 # Lock, design, bench, mutants and coverage of the block
 ci-cpe: ci-model
@@ -24,14 +24,14 @@ ci-pair: pair-synth ci-model
 	signoff run signoff/cpe_pair.toml --early $(PROJECT_ROOT)/build/cpe_pair/1_synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff-pair-early
 
-pair-synth: $(PROJECT_ROOT)/build/cpe_pair/1_synth.v
+pair-synth: ci-model $(PROJECT_ROOT)/build/cpe_pair/1_synth.v
 
 $(PROJECT_ROOT)/build/cpe_pair/1_synth.v: flow/pair/synth.tcl rtl/cpe.sv rtl/cpe_pair.sv
 	yosys -q -c flow/pair/synth.tcl
 
 # Block through global placement with the flow's own checks, the floorplan
 # and scan targets, and the constraints on the placed database
-ci-layout:
+ci-layout: ci-model
 	$(MAKE) ci-place
 	signoff run signoff/cpe.toml --early $(BUILD_DIR)/ci/3_3_gpl.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_DIR)/signoff-cpe-early

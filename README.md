@@ -1,0 +1,100 @@
+# yuhina-cpe
+
+yuhina-cpe is the chroma prediction and mode-ranking engine of a beyond-VVC
+8K encoder, hardened in ASAP7 as a hard macro for 1.0 GHz at SS (0.63 V,
+100 C). The encoder die places four copies in a column, one per CTU row.
+For every 16x16 luma region the engine scores the 8x8 chroma area in four
+passes (8x8, 8x4, 4x8 and 4x4 blocks), ranks ten candidate modes per block
+(two gradient-derived angular modes, vertical, horizontal, three linear
+models and three fused predictions) by Hadamard SATD plus lambda times
+rate, and returns the best four of every block with the winning prediction.
+It holds eight SRAM macros and about 134,000 placed cells.
+
+<img src="runs/r02_first_placement.png" width="300" alt="cpe after placement, run r02">
+
+Placement of run r02: HIST and LINE macros on the north edge, CTX and SRC on
+the south edge, SLVT cells in red.
+
+The block is **not signed off**. The RTL, testbench, constraints and the
+flow through placement exist. Clock tree, routing, GDS, views and the full
+`signoff run` are not built yet.
+
+## Targets and results
+
+Figures come from commit `803cfa9` unless the run says otherwise. Bench
+figures are from `signoff run signoff/cpe.toml --only bench`, layout
+figures from the runs in `runs/`.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| clock at SS | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | placed worst slack -227 ps, TNS -240 ns (estimated wires) | r02 |
+| throughput | one pass every 64 cycles | 64 | bench `workload` |
+| latency, last source beat to last record | at most 84 cycles | 80 | bench `workload`, `latency_jit` |
+| bit-exact function | against the C model | 16 cases, every record and prediction | bench, all runs |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (pair: passes) | signoff mutants |
+| cells | about 50,000 (locked ceiling 100,000, size check 150,000) | 139,814 synthesized, 134,052 placed | r01, r02 |
+| utilization | 54% | 53.7% at the floorplan, 56.2% after repair | r02 |
+| outline | height 1.3 times width | core 187.272 x 244.080 um (1.303) | `flow/settings.mk` |
+| SLVT share | at most 25% | 2.1% after placement | r02 |
+| scan | 16 chains | 15 clk chains of 1,319 to 1,320 flops, 1 hclk chain of 180 | r02 |
+| port budgets | west 400 ps, east 500 ps, handoff 550 ps, AHB 40% | in the SDC; `--early` passes | CI |
+| handoff pins | equal offsets and layers north and south | M5, equal x for every bit | floorplan check |
+| insertion, skew | at most 350 ps and 80 ps | not built | |
+| static IR | 2.0% in the block | not run | |
+| Liberty views | within 5 ps of the block's timing | not built | |
+| DRC, LVS | clean | not run | |
+
+## What is open
+
+- Placed timing misses the period by 227 ps. The datapath's fusion, SATD and
+  lane stages hold 20 to 25 cells of logic each and need one more pipeline
+  stage each, and the egress prediction FIFO, cost unit, histogram top-two
+  tracking and region store follow at -200 ps (run r02).
+- The design is 2.7 times the planned 50,000 cells. The specification's size
+  section gives the split by unit and the reason.
+- Clock tree, routing, GDS, hand-off views (LEF, Liberty at SS, TT and FF,
+  netlist, SPEF), the pair's layout and every check of a whole `signoff run`
+  are not built or run. So are the clock, Liberty, pin-offset, scan-flush,
+  four-state and flat-timing scripts and the column-of-four simulation.
+- The joint Cb-Cr distortion rewards predictions whose Cb and Cr errors are
+  alike. `doc/design_review.rst` lists it as an open finding.
+- The clock-gate wrapper uses the kit's RVT gate `ICGx1_ASAP7_75t_R`, while
+  the base flavour is LVT.
+
+## Building and testing
+
+The tools are those of the machine: `signoff` (the project's sign-off
+command, which judges every check; only SIGNOFF PASS is signed off),
+OpenROAD-flow-scripts in `/opt/orfs/flow`, OpenROAD, Yosys with its
+`read_slang` front end, Verilator, gcc and Python 3.
+
+The test command, which CI runs through `.ci/run`:
+
+    make -j 3 ci
+
+It runs the reference model's self-check and compares the committed cases
+with a fresh generation, `signoff run --only lock,design,bench,mutants,coverage`
+on `cpe`, `lock,design,bench,mutants` on `cpe_pair` and `--early` on the
+pair's netlist, the flow of `cpe` through global placement with its own
+checks, the floorplan and scan check (and its failure on a bad settings
+file), and `signoff run --early` on the placed database. It takes about
+15 minutes.
+
+Other targets: `make synth`, `make floorplan`, `make place` (the whole flow
+through detailed placement with timing repair, about 40 minutes),
+`make cases` (regenerate the bench cases from the C model) and
+`make pictures`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface, unit buses, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file; `cpe` and `cpe_pair` are the two levels |
+| `tb/` | self-checking testbench of both levels, memory and clock-gate models |
+| `model/` | C reference model, case generator and its checks |
+| `tests/` | bench cases, unit benches of the four unit groups, floorplan-check inputs |
+| `flow/` | synthesis settings, the layout stages, constraints by mode |
+| `signoff/`, `designs/` | sign-off configuration of both levels; the limits files are locked copies |
+| `runs/` | run table and run records |
