@@ -72,5 +72,5 @@ A region's first pass is admitted only after the reconstruction of the
 region before it has arrived on ``s_nbr``. Under saturated input a region
 takes 256 cycles. The 8K at 100 frames/s rate with four copies needs 308
 cycles a region, so the encoder's mode decision and reconstruction must
-return a region's edges on ``s_nbr`` within about 23 cycles of that region's
+return a region's edges on ``s_nbr`` within about 20 cycles of that region's
 last record, or the copy falls behind that rate.

@@ -327,18 +327,18 @@ step                                          cycles
 ============================================= =======
 source write and wait for the issue slot      3
 issue up to the last candidate                59
-prediction lanes                              3
-fusion and residual                           2
-Hadamard transform and absolute sum           5
+prediction lanes                              4
+fusion and residual                           3
+Hadamard transform and absolute sum           6
 cost                                          2
 ranking                                       1
 four records                                  4
 output register                               1
-total                                         80
+total                                         83
 ============================================= =======
 
-The requirement is 84 cycles. The testbench measures it in its sustained
-run and prints ``FIGURE latency_cycles`` and ``FIGURE pass_cycles``.
+The requirement is 84 cycles, so 1 cycle is spare. The testbench measures
+it in its sustained run and prints ``FIGURE latency_cycles`` and ``FIGURE pass_cycles``.
 
 Region rate in a closed encoder loop
 ------------------------------------
@@ -349,9 +349,9 @@ take 256 cycles a region. In the encoder's own loop, the mode decision and
 reconstruction of region N run while region N+1 waits, so a region takes 256
 cycles plus the time by which region N's ``s_nbr`` record arrives later
 than issue cycle 46 of its last pass. That pass's last record leaves about
-75 cycles after its issue starts. The 8K at 100 frames/s rate with four
+78 cycles after its issue starts. The 8K at 100 frames/s rate with four
 copies needs 308 cycles a region, so the encoder's decision and
-reconstruction must return region N's edges within about 52 + 46 - 75 = 23
+reconstruction must return region N's edges within about 52 + 46 - 78 = 20
 cycles of its last record, or the copy falls behind that rate. The
 integration notes repeat this.
 

@@ -59,8 +59,8 @@ module cpe #(
 );
 
   // datapath latencies from issue to results
-  localparam int CPE_SATD_LATENCY = (SATD_LANES == 2) ? 11 : 10;
-  localparam int CPE_PRED_LATENCY = 5;
+  localparam int CPE_SATD_LATENCY = (SATD_LANES == 2) ? 14 : 13;
+  localparam int CPE_PRED_LATENCY = 7;
 
   logic         rst;
 

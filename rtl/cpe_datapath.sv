@@ -2,8 +2,8 @@
 
 module cpe_datapath #(
   parameter  int SATD_LANES   = 2,
-  localparam int PRED_LATENCY = 5,
-  localparam int SATD_LATENCY = (SATD_LANES == 2) ? 11 : 10
+  localparam int PRED_LATENCY = 7,
+  localparam int SATD_LATENCY = (SATD_LANES == 2) ? 14 : 13
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -35,8 +35,8 @@ module cpe_datapath #(
   output logic [159:0] pred_cr
 );
 
-  // Stages s0 to s4 carry every issue, s4 onwards only scored ones, so
-  // score_valid[0] is s4 and its last bit loads the result registers.
+  // Stages s0 to s6 carry every issue, s6 onwards only scored ones, so
+  // score_valid[0] is s6 and its last bit loads the result registers.
   localparam int SCORE_STAGES = SATD_LATENCY - PRED_LATENCY;
 
   localparam logic signed [6:0] ANGLE [67] = '{
@@ -51,6 +51,8 @@ module cpe_datapath #(
   logic                    valid_s1;
   logic                    valid_s2;
   logic                    valid_s3;
+  logic                    valid_s4;
+  logic                    valid_s5;
   logic [SCORE_STAGES-1:0] score_valid;
   logic                    clock_enable;
   logic                    gated_clk;
@@ -107,20 +109,32 @@ module cpe_datapath #(
   logic                    wide_s3;
   logic                    tall_s3;
   logic [1:0][15:0][9:0]   source_s3;
-  logic [1:0][3:0][3:0][11:0] angular_s3;
-  logic [1:0][3:0][3:0][9:0]  linear_s3;
 
-  logic [1:0][15:0][9:0]   prediction_s4;
+  logic                    regen_s4;
+  logic                    vertical_s4;
+  logic [1:0]              select_s4;
+  logic                    sub_x_s4;
+  logic                    sub_y_s4;
+  logic                    wide_s4;
+  logic                    tall_s4;
   logic [1:0][15:0][9:0]   source_s4;
+  logic [1:0][3:0][3:0][9:0] angular_s4;
+  logic [1:0][3:0][3:0][9:0] linear_s4;
 
-  logic [15:0][10:0]       residual_cb_s5;
-  logic [15:0][10:0]       residual_cr_s5;
-  logic [15:0][10:0]       residual_joint_s5;
+  logic                    regen_s5;
+  logic [1:0][15:0][9:0]   source_s5;
+
+  logic [1:0][15:0][9:0]   prediction_s6;
+  logic [1:0][15:0][9:0]   source_s6;
+
+  logic [15:0][10:0]       residual_cb_s7;
+  logic [15:0][10:0]       residual_cr_s7;
+  logic [15:0][10:0]       residual_joint_s7;
 
   // gate the datapath clock
   // The valid bits run on the free clock, so the last one clears itself
   // and the gate closes the cycle after the pipeline empties.
-  assign clock_enable = iss_valid | valid_s0 | valid_s1 | valid_s2 | valid_s3 | (|score_valid);
+  assign clock_enable = iss_valid | valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | valid_s5 | (|score_valid);
 
   cpe_clock_gate u_clock_gate (
     .clk       (clk),
@@ -136,6 +150,8 @@ module cpe_datapath #(
       valid_s1 <= 1'b0;
       valid_s2 <= 1'b0;
       valid_s3 <= 1'b0;
+      valid_s4 <= 1'b0;
+      valid_s5 <= 1'b0;
       score_valid <= '0;
       pred_valid <= 1'b0;
       res_valid <= 1'b0;
@@ -144,8 +160,10 @@ module cpe_datapath #(
       valid_s1 <= valid_s0;
       valid_s2 <= valid_s1;
       valid_s3 <= valid_s2;
-      score_valid <= {score_valid[SCORE_STAGES-2:0], valid_s3 & ~regen_s3};
-      pred_valid <= valid_s3 & regen_s3;
+      valid_s4 <= valid_s3;
+      valid_s5 <= valid_s4;
+      score_valid <= {score_valid[SCORE_STAGES-2:0], valid_s5 & ~regen_s5};
+      pred_valid <= valid_s5 & regen_s5;
       res_valid <= score_valid[SCORE_STAGES-1];
     end
   end
@@ -231,7 +249,19 @@ module cpe_datapath #(
     tall_s3 <= tall_s2;
     source_s3 <= source_s2;
 
+    regen_s4 <= regen_s3;
+    vertical_s4 <= vertical_s3;
+    select_s4 <= select_s3;
+    sub_x_s4 <= sub_x_s3;
+    sub_y_s4 <= sub_y_s3;
+    wide_s4 <= wide_s3;
+    tall_s4 <= tall_s3;
     source_s4 <= source_s3;
+
+    regen_s5 <= regen_s4;
+    source_s5 <= source_s4;
+
+    source_s6 <= source_s5;
   end
 
   // predict, four rows of Cb and four of Cr
@@ -268,8 +298,8 @@ module cpe_datapath #(
         .digit_two      (digit_two_s2[row]),
         .digit_negative (digit_negative_s2[row]),
         .middle_top     (middle_top_s2[row]),
-        .angular        (angular_s3[c][row]),
-        .linear         (linear_s3[c][row])
+        .angular        (angular_s4[c][row]),
+        .linear         (linear_s4[c][row])
       );
     end
   end
@@ -277,28 +307,28 @@ module cpe_datapath #(
   // fuse and select
   cpe_fusion u_fusion (
     .clk        (gated_clk),
-    .angular    (angular_s3),
-    .linear     (linear_s3),
-    .vertical   (vertical_s3),
-    .select     (select_s3),
-    .sub_x      (sub_x_s3),
-    .sub_y      (sub_y_s3),
-    .wide       (wide_s3),
-    .tall       (tall_s3),
-    .prediction (prediction_s4)
+    .angular    (angular_s4),
+    .linear     (linear_s4),
+    .vertical   (vertical_s4),
+    .select     (select_s4),
+    .sub_x      (sub_x_s4),
+    .sub_y      (sub_y_s4),
+    .wide       (wide_s4),
+    .tall       (tall_s4),
+    .prediction (prediction_s6)
   );
 
-  assign pred_cb = prediction_s4[0];
-  assign pred_cr = prediction_s4[1];
+  assign pred_cb = prediction_s6[0];
+  assign pred_cr = prediction_s6[1];
 
   // form the residuals
   cpe_residual u_residual (
     .clk            (gated_clk),
-    .prediction     (prediction_s4),
-    .source         (source_s4),
-    .residual_cb    (residual_cb_s5),
-    .residual_cr    (residual_cr_s5),
-    .residual_joint (residual_joint_s5)
+    .prediction     (prediction_s6),
+    .source         (source_s6),
+    .residual_cb    (residual_cb_s7),
+    .residual_cr    (residual_cr_s7),
+    .residual_joint (residual_joint_s7)
   );
 
   // transform and sum
@@ -310,8 +340,8 @@ module cpe_datapath #(
     logic [16:0]       done_satd     [2];
     logic              backlog_one;
     logic              backlog_two;
-    logic              late_cr_s5;
-    logic              late_cr_pipe  [4];
+    logic              late_cr_s7;
+    logic              late_cr_pipe  [5];
 
     // Every scored issue takes three transforms and the core sends at
     // most two in any three cycles. Cb and Cr go in at once when both
@@ -319,26 +349,26 @@ module cpe_datapath #(
     // go first and the rest wait a cycle in the hold registers.
     assign backlog_one = score_valid[2] & ~late_cr_pipe[0];
     assign backlog_two = score_valid[2] & late_cr_pipe[0];
-    assign late_cr_s5 = backlog_one;
+    assign late_cr_s7 = backlog_one;
 
     always_comb begin
       if (backlog_one) begin
         lane_residual[0] = held_joint;
-        lane_residual[1] = residual_cb_s5;
+        lane_residual[1] = residual_cb_s7;
       end else if (backlog_two) begin
         lane_residual[0] = held_cr;
         lane_residual[1] = held_joint;
       end else begin
-        lane_residual[0] = residual_cb_s5;
-        lane_residual[1] = residual_cr_s5;
+        lane_residual[0] = residual_cb_s7;
+        lane_residual[1] = residual_cr_s7;
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      held_cr <= residual_cr_s5;
-      held_joint <= residual_joint_s5;
-      late_cr_pipe[0] <= late_cr_s5;
-      for (int i = 1; i < 4; i++) begin
+      held_cr <= residual_cr_s7;
+      held_joint <= residual_joint_s7;
+      late_cr_pipe[0] <= late_cr_s7;
+      for (int i = 1; i < 5; i++) begin
         late_cr_pipe[i] <= late_cr_pipe[i - 1];
       end
     end
@@ -354,7 +384,7 @@ module cpe_datapath #(
     // align the three figures of an issue
     always_ff @(posedge gated_clk) begin
       done_satd <= lane_satd;
-      if (late_cr_pipe[3]) begin
+      if (late_cr_pipe[4]) begin
         res_satd_cb <= done_satd[1];
         res_satd_cr <= lane_satd[0];
         res_satd_j <= lane_satd[1];
@@ -368,9 +398,9 @@ module cpe_datapath #(
     logic [15:0][10:0] lane_residual [3];
     logic [16:0]       lane_satd     [3];
 
-    assign lane_residual[0] = residual_cb_s5;
-    assign lane_residual[1] = residual_cr_s5;
-    assign lane_residual[2] = residual_joint_s5;
+    assign lane_residual[0] = residual_cb_s7;
+    assign lane_residual[1] = residual_cr_s7;
+    assign lane_residual[2] = residual_joint_s7;
 
     for (genvar lane = 0; lane < 3; lane++) begin : g_lane
       cpe_satd_lane u_satd (

@@ -15,7 +15,7 @@ module cpe_pred_lane #(
   input  logic [6:0]           digit_two,
   input  logic [6:0]           digit_negative,
   input  logic                 middle_top,
-  output logic [3:0][11:0]     angular,
+  output logic [3:0][9:0]      angular,
   output logic [3:0][9:0]      linear
 );
 
@@ -33,8 +33,11 @@ module cpe_pred_lane #(
   logic        [3:0][17:0]     second     [4];
   logic        [1:0][17:0]     third      [4];
   logic        [1:0][17:0]     fourth     [4];
+  logic        [17:0]          sum_s3     [4];
+  logic        [17:0]          carry_s3   [4];
   logic        [17:0]          filter_sum [4];
-  logic signed [14:0]          scaled     [4];
+  logic signed [14:0]          scaled_s3  [4];
+  logic signed [15:0]          offset_s3;
   logic signed [16:0]          linear_sum [4];
 
   // select the window
@@ -92,8 +95,8 @@ module cpe_pred_lane #(
   // filter the four samples
   // Digits 0 and 1 weigh the left step, 2 to 4 the middle one and 5 and 6
   // the right one, each two bits above the one before. Full adders reduce
-  // the nine rows to two ahead of the one carry chain. The sum is exact
-  // modulo 2^18 and is clipped after the lane.
+  // the nine rows to two, which are registered, and the carry chain runs
+  // in the next cycle. The sum is exact modulo 2^18.
   function automatic logic [17:0] digit_row(input logic [10:0] step, input logic [2:0] digit, input int position);
     logic [11:0] multiple;
     multiple = ({12{digit_one[digit]}} & {1'b0, step}) | ({12{digit_two[digit]}} & {step, 1'b0});
@@ -123,23 +126,39 @@ module cpe_pred_lane #(
       {second[j][3], second[j][2]} = compress(first[j][3], first[j][4], first[j][5]);
       {third[j][1], third[j][0]} = compress(second[j][0], second[j][1], second[j][2]);
       {fourth[j][1], fourth[j][0]} = compress(third[j][0], third[j][1], second[j][3]);
-
-      filter_sum[j] = fourth[j][0] + fourth[j][1];
     end
   end
 
-  // shift and offset the linear samples
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      scaled[j] = product_s2[j] >>> shift_s2;
-      linear_sum[j] = 17'(scaled[j]) + 17'(offset_s2);
-    end
-  end
-
-  // register the angular level and the clipped linear samples
+  // register the carry-save sums and the shifted linear samples
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      angular[j] <= filter_sum[j][17:6];
+      sum_s3[j] <= fourth[j][0];
+      carry_s3[j] <= fourth[j][1];
+      scaled_s3[j] <= product_s2[j] >>> shift_s2;
+    end
+    offset_s3 <= offset_s2;
+  end
+
+  // add the angular rows and offset the linear samples
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      filter_sum[j] = sum_s3[j] + carry_s3[j];
+      linear_sum[j] = 17'(scaled_s3[j]) + 17'(offset_s3);
+    end
+  end
+
+  // register both clipped samples
+  // The angular level in bits 17:6 is read as signed, so bit 17 marks a
+  // negative sum and bit 16 one above 1023.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (filter_sum[j][17]) begin
+        angular[j] <= '0;
+      end else if (filter_sum[j][16]) begin
+        angular[j] <= '1;
+      end else begin
+        angular[j] <= filter_sum[j][15:6];
+      end
       if (linear_sum[j][16]) begin
         linear[j] <= '0;
       end else if (|linear_sum[j][15:10]) begin

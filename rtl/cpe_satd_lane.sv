@@ -11,8 +11,14 @@ module cpe_satd_lane (
   logic signed [14:0] column_sum  [16];
   logic        [13:0] folded_s2   [16];
   logic               sign_s2     [16];
-  logic        [15:0] quarter_sum [4];
-  logic        [15:0] quarter_s3  [4];
+  logic        [14:0] pair_s3     [8];
+  logic        [17:0] first       [6];
+  logic        [17:0] second      [4];
+  logic        [17:0] third       [2];
+  logic        [17:0] fourth      [2];
+  logic        [17:0] sum_s4;
+  logic        [17:0] carry_s4;
+  logic        [17:0] total;
 
   // transform the rows
   for (genvar row = 0; row < 4; row++) begin : g_row
@@ -60,23 +66,38 @@ module cpe_satd_lane (
     end
   end
 
-  // add the magnitudes of each quarter
-  always_comb begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      quarter_sum[quarter] = '0;
-      for (int i = 4 * quarter; i < 4 * quarter + 4; i++) begin
-        quarter_sum[quarter] = quarter_sum[quarter] + 16'(folded_s2[i]) + 16'(sign_s2[i]);
-      end
+  // add the magnitudes in pairs
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_s3[pair] <= 15'(folded_s2[2 * pair]) + 15'(folded_s2[2 * pair + 1]) + 15'(sign_s2[2 * pair]) + 15'(sign_s2[2 * pair + 1]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    quarter_s3 <= quarter_sum;
+  // reduce the eight pairs to two rows
+  function automatic logic [35:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  always_comb begin
+    {first[1], first[0]} = compress(18'(pair_s3[0]), 18'(pair_s3[1]), 18'(pair_s3[2]));
+    {first[3], first[2]} = compress(18'(pair_s3[3]), 18'(pair_s3[4]), 18'(pair_s3[5]));
+    first[4] = 18'(pair_s3[6]);
+    first[5] = 18'(pair_s3[7]);
+    {second[1], second[0]} = compress(first[0], first[1], first[2]);
+    {second[3], second[2]} = compress(first[3], first[4], first[5]);
+    {third[1], third[0]} = compress(second[0], second[1], second[2]);
+    {fourth[1], fourth[0]} = compress(third[0], third[1], second[3]);
   end
 
-  // add the quarters and halve the total
+  always_ff @(posedge clk) begin
+    sum_s4 <= fourth[0];
+    carry_s4 <= fourth[1];
+  end
+
+  // add the rows and halve the total
   // All sixteen coefficients have the parity of the residual sum, so the
   // total is even and the rounding 1 of the SATD formula is left out.
-  assign satd = 17'((18'(quarter_s3[0]) + 18'(quarter_s3[1]) + 18'(quarter_s3[2]) + 18'(quarter_s3[3])) >> 1);
+  assign total = sum_s4 + carry_s4;
+  assign satd = 17'(total >> 1);
 
 endmodule

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/datapath
-out=$root/build/datapath/unit
+out=${DATAPATH_UNIT_OUT:-$root/build/datapath/unit}
 jobs=2
 failures=0
 

@@ -29,7 +29,7 @@ figures from the runs in `runs/`.
 |---|---|---|---|
 | clock at SS | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | placed worst slack -227 ps, TNS -240 ns (estimated wires) | r02 |
 | throughput | one pass every 64 cycles | 64 | bench `workload` |
-| latency, last source beat to last record | at most 84 cycles | 80 | bench `workload`, `latency_jit` |
+| latency, last source beat to last record | at most 84 cycles | 83 | bench `workload`, `latency_jit` |
 | bit-exact function | against the C model | 16 cases, every record and prediction | bench, all runs |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (pair: passes) | signoff mutants |
