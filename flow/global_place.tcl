@@ -6,9 +6,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 
 # Place from the rough scan placement, timing-driven except in CI
 # The placer's own buffering and sizing are dropped, so that the placed
-# area is the netlist's and repair is left to the next stage. Nets are
-# reweighted once, at 30% overflow, because each timing-driven round adds
-# about 18 minutes at 130,000 cells.
+# area is the netlist's and repair is left to the next stage.
 set timing_driven {}
 if { $::env(GPL_TIMING_DRIVEN) } {
   set timing_driven {-timing_driven -keep_resize_below_overflow 0}

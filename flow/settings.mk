@@ -5,14 +5,14 @@ export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 2.16
 
-# Core outline in um, from the first synthesis of the RTL. Without the 9,367
-# synthesis buffers that the floorplan removes, its 129,051 cells take
-# 17,437 um2, and 1,456 um2 more as the flops become scan twins. With
-# 5,498 um2 of macros and about 174 um2 of taps they fill 53.7% of this core,
-# whose height is a multiple of 2.16 um and 1.303 times the width. Empty
-# both to derive the outline from the netlist again.
-export CORE_WIDTH = 187.272
-export CORE_HEIGHT = 244.080
+# Core outline in um, from the synthesis of the RTL with the split datapath
+# stages. Without the 9,197 synthesis buffers that the floorplan removes,
+# its 134,701 cells take 18,609 um2, and 1,676 um2 more as the 22,987 flops
+# become scan twins. With 5,498 um2 of macros and about 176 um2 of taps they
+# fill 53.8% of this core, whose height is a multiple of 2.16 um and 1.302
+# times the width. Empty both to derive the outline from the netlist again.
+export CORE_WIDTH = 192.456
+export CORE_HEIGHT = 250.560
 
 # Macros
 export MACRO_HALO = 2
