@@ -32,10 +32,10 @@ figures from the runs in `runs/`.
 | latency, last source beat to last record | at most 84 cycles | 83 | bench `workload`, `latency_jit` |
 | bit-exact function | against the C model | 16 cases, every record and prediction | bench, all runs |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (pair: passes) | signoff mutants |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; the pair's bench 25 of 30, 13 of 20 (open) | signoff mutants |
 | cells | about 50,000 (locked ceiling 100,000, size check 150,000) | 139,814 synthesized, 134,052 placed | r01, r02 |
-| utilization | 54% | 53.7% at the floorplan, 56.2% after repair | r02 |
-| outline | height 1.3 times width | core 187.272 x 244.080 um (1.303) | `flow/settings.mk` |
+| utilization | 54% | 53.8% at the floorplan; 56.2% after repair in r02 | floorplan check, r02 |
+| outline | height 1.3 times width | core 192.456 x 250.560 um (1.302) | `flow/settings.mk` |
 | SLVT share | at most 25% | 2.1% after placement | r02 |
 | scan | 16 chains | 15 clk chains of 1,319 to 1,320 flops, 1 hclk chain of 180 | r02 |
 | port budgets | west 400 ps, east 500 ps, handoff 550 ps, AHB 40% | in the SDC; `--early` passes | CI |
@@ -57,6 +57,8 @@ figures from the runs in `runs/`.
   netlist, SPEF), the pair's layout and every check of a whole `signoff run`
   are not built or run. So are the clock, Liberty, pin-offset, scan-flush,
   four-state and flat-timing scripts and the column-of-four simulation.
+- The pair's own bench catches too few mutants (25 of 30, 13 of 20 in control
+  logic) and stands in `signoff/pending`, so its CI run is SIGNOFF OPEN.
 - The joint Cb-Cr distortion rewards predictions whose Cb and Cr errors are
   alike. `doc/design_review.rst` lists it as an open finding.
 - The clock-gate wrapper uses the kit's RVT gate `ICGx1_ASAP7_75t_R`, while
