@@ -10,6 +10,7 @@ run  what                            stage      WNS, ps TNS, ns hold    overflow
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 r01  first synthesis of the full RTL synthesis                                           18,131
 r02  first placement                 placement  -227    -240    not run not run  not run 20,706
+r03  split datapath stages           placement  -25     -1.6    not run not run  not run 22,216
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before

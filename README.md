@@ -8,11 +8,11 @@ passes (8x8, 8x4, 4x8 and 4x4 blocks), ranks ten candidate modes per block
 (two gradient-derived angular modes, vertical, horizontal, three linear
 models and three fused predictions) by Hadamard SATD plus lambda times
 rate, and returns the best four of every block with the winning prediction.
-It holds eight SRAM macros and about 134,000 placed cells.
+It holds eight SRAM macros and about 140,000 placed cells.
 
-<img src="runs/r02_first_placement.png" width="300" alt="cpe after placement, run r02">
+<img src="runs/r03_split_datapath.png" width="300" alt="cpe after placement, run r03">
 
-Placement of run r02: HIST and LINE macros on the north edge, CTX and SRC on
+Placement of run r03: HIST and LINE macros on the north edge, CTX and SRC on
 the south edge, SLVT cells in red.
 
 The block is **not signed off**. The RTL, testbench, constraints and the
@@ -21,23 +21,24 @@ flow through placement exist. Clock tree, routing, GDS, views and the full
 
 ## Targets and results
 
-Figures come from commit `803cfa9` unless the run says otherwise. Bench
+Figures come from commit `413dad7` (RTL of `59669aa`) unless the run says
+otherwise. Bench
 figures are from `signoff run signoff/cpe.toml --only bench`, layout
 figures from the runs in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock at SS | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | placed worst slack -227 ps, TNS -240 ns (estimated wires) | r02 |
+| clock at SS | 1.0 GHz, 30 ps setup uncertainty, 5% OCV; placed slack within 5% of the period | placed worst slack -25 ps, TNS -1.6 ns (estimated wires) | r03 |
 | throughput | one pass every 64 cycles | 64 | bench `workload` |
 | latency, last source beat to last record | at most 84 cycles | 83 | bench `workload`, `latency_jit` |
 | bit-exact function | against the C model | 16 cases, every record and prediction | bench, all runs |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; the pair's bench 25 of 30, 13 of 20 (open) | signoff mutants |
-| cells | about 50,000 (locked ceiling 100,000, size check 150,000) | 139,814 synthesized, 134,052 placed | r01, r02 |
-| utilization | 54% | 53.8% at the floorplan; 56.2% after repair in r02 | floorplan check, r02 |
+| cells | about 50,000 (locked ceiling 100,000, size check 150,000) | 139,814 synthesized at r01, 139,831 placed | r01, r03 |
+| utilization | 54% | 53.8% at the floorplan, 56.1% after repair | floorplan check, r03 |
 | outline | height 1.3 times width | core 192.456 x 250.560 um (1.302) | `flow/settings.mk` |
-| SLVT share | at most 25% | 2.1% after placement | r02 |
-| scan | 16 chains | 15 clk chains of 1,319 to 1,320 flops, 1 hclk chain of 180 | r02 |
+| SLVT share | at most 25% | 1.4% after placement | r03 |
+| scan | 16 chains | 15 clk chains of 1,520 to 1,521 flops, 1 hclk chain of 180 | floorplan check |
 | port budgets | west 400 ps, east 500 ps, handoff 550 ps, AHB 40% | in the SDC; `--early` passes | CI |
 | handoff pins | equal offsets and layers north and south | M5, equal x for every bit | floorplan check |
 | insertion, skew | at most 350 ps and 80 ps | not built | |
@@ -47,10 +48,9 @@ figures from the runs in `runs/`.
 
 ## What is open
 
-- Placed timing misses the period by 227 ps. The datapath's fusion, SATD and
-  lane stages hold 20 to 25 cells of logic each and need one more pipeline
-  stage each, and the egress prediction FIFO, cost unit, histogram top-two
-  tracking and region store follow at -200 ps (run r02).
+- Placed timing is 25 ps short at SS with estimated wires (run r03), within
+  5% of the period. The worst endpoints (ranker entries, ingress, SATD lanes,
+  cost) are each about 20 ps short. Hold and routed timing are not run.
 - The design is 2.7 times the planned 50,000 cells. The specification's size
   section gives the split by unit and the reason.
 - Clock tree, routing, GDS, hand-off views (LEF, Liberty at SS, TT and FF,
