@@ -80,8 +80,9 @@ with a fresh generation, `signoff run --only lock,design,bench,mutants,coverage`
 on `cpe`, `lock,design,bench,mutants` on `cpe_pair` and `--early` on the
 pair's netlist, the flow of `cpe` through global placement with its own
 checks, the floorplan and scan check (and its failure on a bad settings
-file), and `signoff run --early` on the placed database. It takes about
-15 minutes.
+file), and `signoff run --early` on the placed database. It took 25 minutes in a
+clean clone. The pair's mutant miss stands in `signoff/pending`, so that
+run ends SIGNOFF OPEN.
 
 Other targets: `make synth`, `make floorplan`, `make place` (the whole flow
 through detailed placement with timing repair, about 40 minutes),
