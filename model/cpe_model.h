@@ -97,7 +97,7 @@ typedef struct {
     cpe_edges kept[2][16];
 } cpe_row;
 
-/* helpers */
+/* small arithmetic */
 int cpe_clip1(int v);
 int cpe_floor_log2(unsigned v);
 int cpe_angle(int mode);
