@@ -61,6 +61,7 @@ proc clock_port { net } {
 }
 
 # Find the flops and their clocks
+# Clocks are looked up once a net, since a clock net has thousands of pins.
 set flops {}
 set unscannable {}
 foreach inst [$block getInsts] {
@@ -75,8 +76,16 @@ if { [llength $unscannable] } {
   stage_fail "[llength $unscannable] registers without a scan twin: [lrange $unscannable 0 9]"
 }
 set clock_of [dict create]
+set clock_of_net [dict create]
 foreach inst $flops {
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    stage_fail "[$inst getName] has no clock"
+  }
+  if { ![dict exists $clock_of_net [$net getName]] } {
+    dict set clock_of_net [$net getName] [clock_port $net]
+  }
+  set clock [dict get $clock_of_net [$net getName]]
   if { $clock ni {clk hclk} } {
     stage_fail "[$inst getName] is clocked from neither clk nor hclk"
   }

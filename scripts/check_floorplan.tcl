@@ -248,8 +248,23 @@ set supply_layers [lsort -unique $supply_layers]
 verdict [expr {$supply_layers == {VDD:M7 VSS:M7}}] "supply pins" $supply_layers
 
 # Trace each scan chain from scan_in through SI and QN to scan_out
+# Clocks are looked up once a net, since a clock net has thousands of pins.
+set clock_of_net [dict create]
 proc clock_port { inst } {
+  global clock_of_net
   set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    return none
+  }
+  set key [$net getName]
+  if { ![dict exists $clock_of_net $key] } {
+    dict set clock_of_net $key [net_clock $net]
+  }
+  return [dict get $clock_of_net $key]
+}
+
+# Follow a clock net back through buffers and clock gates to its port
+proc net_clock { net } {
   for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
