@@ -2,15 +2,12 @@
 
 set stage_input $::env(BUILD_DIR)/6_1_fill.odb
 set stage_corners {slow fast}
-set stage_timing 1
-set stage_tree_built 1
+# The constraints are read once the extracted wires are in (below)
+set stage_timing 0
 source $::env(PROJECT_ROOT)/flow/load.tcl
 
 set block [ord::get_db_block]
 set reports $build/reports
-
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 
 # Record each instance's master and place
 set before [dict create]
@@ -49,8 +46,8 @@ if { [catch { global_route -start_incremental } error] } {
 # Time the extracted wires, as sign-off does
 # The global-route estimate goes first, so that the repairs estimate every
 # net they create or change on its new global route. Without it they fell
-# back to wire-load models, and hold repair took 1,081 buffers where 58
-# served (run r09).
+# back to wire-load models, on which the hold buffers cost 34 ps of setup
+# (run r09).
 # The extraction runs in a session of its own (flow/extract.tcl): run in
 # this one, it left three nets' global routes short of a pin, and the
 # repairs stopped on them (RSZ-0074, run r09).
@@ -59,6 +56,18 @@ rename_clashing_nets
 foreach corner $stage_corners {
   read_spef -corner $corner $build/6_1_fill.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the SPEF, with
+# no wire on the tree, they picked a register 17 ps before the mean at SS
+# with both corners loaded and one 9 ps after it with the slow corner
+# alone, so that this stage read +14.1 ps where sign-off read -4.8 ps on the
+# m_cand_tready paths and left them to the hold buffers (run r09). Read
+# after the SPEF, the pick lies within 3 ps of the mean at SS and at FF, as
+# sign-off's does.
+read_constraints 1
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 puts "before the ECO, on extracted wires"
 report_corner_slacks $stage_corners
 report_check_types -max_slew -max_capacitance -violators
@@ -78,8 +87,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use $::env(HOLD_CELLS)
+
+# Slew once more, since the hold buffers drive nets that the first repair
+# never saw: 5 pins over the limit at SS after run r09's ECO, all on nets
+# that it changed after its slew repair
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 puts "after the repairs, extracted and estimated wires"
 report_corner_slacks $stage_corners
+report_check_types -max_slew -max_capacitance -violators
 
 # Find the new, resized and moved cells
 proc changed_insts { before } {

@@ -7,8 +7,8 @@ if { [info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) != "" } {
 }
 set stage_input $::env(BUILD_DIR)/$final_from.odb
 set stage_corners {slow fast}
-set stage_timing 1
-set stage_tree_built 1
+# The constraints are read once the extracted wires are in (below)
+set stage_timing 0
 source $::env(PROJECT_ROOT)/flow/load.tcl
 
 set block [ord::get_db_block]
@@ -30,7 +30,6 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # ASAP7 has one set of extraction rules, which serves every corner
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 
@@ -39,7 +38,14 @@ write_spef $build/6_final.spef
 foreach corner $stage_corners {
   read_spef -corner $corner $build/6_final.spef
 }
+
+# The constraints come after the SPEF, so that the port budgets count from
+# the register nearest the mean clock arrival on the extracted wires, as in
+# sign-off (flow/eco.tcl)
+read_constraints 1
+set_propagated_clock [all_clocks]
 report_corner_slacks $stage_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $reports/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
