@@ -152,6 +152,12 @@ puts "measured $checks checks with the derates"
 # timed with, which leaves out the wire's resistance into the load (32 ps
 # at scan_out[14] at SS in run r06). Each table is moved to the arrival
 # measured at that load.
+# The block's earliest arrival at an output runs 8 to 26 ps (5%) shorter
+# than its latest, beyond the derates, because min analysis takes the
+# cells' smaller pin capacitance, on the clock tree too (run r09). One arc
+# can't carry both, and a timer keeps only one of two equal arcs, so an
+# early view of its own (cpe_ss_early.lib and so on) carries arcs moved to
+# the earliest arrival, for a top to read for min analysis.
 unset_timing_derate
 set delays 0
 dict for {pin arc} $arcs {
@@ -163,29 +169,101 @@ dict for {pin arc} $arcs {
     [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]}]
   foreach table [dict keys [dict get $arc delays]] {
     set edge [lindex [split $table _] 1]
-    set end [worst_path -${edge}_to $port -path_delay max]
-    if { $end == "" } {
-      stage_fail "the model has a $table arc at $pin, but no path to it was found"
-    }
-    set arrival [sta::time_sta_ui [$end data_arrival_time]]
     set axis [dict get $arcs $pin delays $table axis]
     set values [dict get $arcs $pin delays $table values]
-    dict set arcs $pin delays $table shift [expr {$arrival - [table_value $axis $values $load]}]
+    foreach {delay key} {max shift min early} {
+      set end [worst_path -${edge}_to $port -path_delay $delay]
+      if { $end == "" } {
+        stage_fail "the model has a $table arc at $pin, but no $delay path to it was found"
+      }
+      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      dict set arcs $pin delays $table $key [expr {$arrival - [table_value $axis $values $load]}]
+    }
+    if { [dict get $arcs $pin delays $table early] > [dict get $arcs $pin delays $table shift] } {
+      stage_fail "$pin $table: the earliest arrival lies after the latest"
+    }
     incr delays
   }
 }
-puts "measured $delays clock-to-output arcs without the derates"
+puts "measured $delays clock-to-output arcs without the derates, latest and earliest"
 
-# Copy the model into the view with the measured values
+# Values of one table line, moved by the measured change
+proc moved_line { pin type table line key } {
+  if { ![regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head old tail] } {
+    return [list $line 0.0 ""]
+  }
+  if { [regexp {^(setup|hold)_rising$} $type] && [string match *_constraint $table] } {
+    if { $key != "shift" } {
+      stage_fail "$pin $type: the early view moves no check"
+    }
+    set new [dict get $::arcs $pin checks $type,[lindex [split $table _] 0]]
+    return [list [format "%s%.5f%s" $head $new $tail] [expr {$new - $old}] checks]
+  }
+  if { $type == "rising_edge" && [string match cell_* $table] } {
+    set change [dict get $::arcs $pin delays $table $key]
+    set new {}
+    foreach value [split [string map {" " ""} $old] ,] {
+      lappend new [format %.5f [expr {$value + $change}]]
+    }
+    return [list "$head[join $new ,]$tail" $change delays]
+  }
+  return [list $line 0.0 ""]
+}
+
+# One timing group of a pin with its tables moved
+proc moved_group { pin lines key } {
+  global written largest
+  set type ""
+  set table ""
+  set result {}
+  foreach line $lines {
+    if { [regexp {timing_type : (\w+);} $line -> type] } {
+      set table ""
+    } elseif { [regexp {^\s*(\w+)\([^"]*\)\s*\{$} $line -> table] } {
+    } elseif { $table != "" && [regexp {^\s*values\(} $line] } {
+      lassign [moved_line $pin $type $table $line $key] line change group
+      if { $group != "" } {
+        incr written
+        if { abs($change) > abs([lindex $largest($group) 0]) } {
+          set largest($group) [list $change "$pin $type $table $key"]
+        }
+      }
+      set table ""
+    }
+    lappend result $line
+  }
+  return [list $type $result]
+}
+
+# Copy the model into the late and the early view with the measured values
+set early_file $views/cpe_$view_tag($corner)_early.lib
 set input [open $model_file]
 set output [open $view_file w]
+set early_output [open $early_file w]
 set pin ""
-set type ""
-set table ""
+set group_lines {}
+set depth 0
 set written 0
 set largest(checks) {0.0 ""}
 set largest(delays) {0.0 ""}
 while { [gets $input line] >= 0 } {
+  # Collect each timing group whole, to write it into both views
+  if { $depth > 0 || [regexp {^\s*timing\(\)\s*\{} $line] } {
+    lappend group_lines $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if { $depth > 0 } {
+      continue
+    }
+    lassign [moved_group $pin $group_lines shift] type moved
+    puts $output [join $moved "\n"]
+    if { $type == "rising_edge" } {
+      lassign [moved_group $pin $group_lines early] type moved
+    }
+    puts $early_output [join $moved "\n"]
+    set group_lines {}
+    continue
+  }
+
   # Name the corner in the operating conditions too, after the nominal ones
   regexp {^\s*nom_temperature\s*:\s*([0-9.-]+);} $line -> nominal_temperature
   if { [regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+);} $line -> indent voltage] } {
@@ -198,49 +276,28 @@ while { [gets $input line] >= 0 } {
       "$indent\}\n" \
       "${indent}default_operating_conditions : $conditions;"
   }
-  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
-    set type ""
-    set table ""
-  } elseif { [regexp {timing_type : (\w+);} $line -> type] } {
-    set table ""
-  } elseif { [regexp {^\s*(\w+)\([^"]*\)\s*\{$} $line -> table] } {
-  } elseif { $table != "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head old tail] } {
-    if { [regexp {^(setup|hold)_rising$} $type] && [string match *_constraint $table] } {
-      set new [dict get $arcs $pin checks $type,[lindex [split $table _] 0]]
-      set change [expr {$new - $old}]
-      set line [format "%s%.5f%s" $head $new $tail]
-      set group checks
-      incr written
-    } elseif { $type == "rising_edge" && [string match cell_* $table] } {
-      set change [dict get $arcs $pin delays $table shift]
-      set new {}
-      foreach value [split [string map {" " ""} $old] ,] {
-        lappend new [format %.5f [expr {$value + $change}]]
-      }
-      set line "$head[join $new ,]$tail"
-      set group delays
-      incr written
-    } else {
-      set change 0.0
-      set group ""
-    }
-    if { $group != "" && abs($change) > abs([lindex $largest($group) 0]) } {
-      set largest($group) [list $change "$pin $type $table"]
-    }
-    set table ""
-  }
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   puts $output $line
+  if { [regexp {^library \(cpe_\w+\) \{$} $line] } {
+    set line "library (cpe_$view_tag($corner)_early) \{"
+  }
+  puts $early_output $line
 }
 close $input
 close $output
+close $early_output
+if { $depth != 0 } {
+  file delete $view_file $early_file
+  stage_fail "the model ends inside a timing group"
+}
 
-if { $written != $checks + $delays } {
-  file delete $view_file
-  stage_fail "$written tables written for [expr {$checks + $delays}] measured"
+if { $written != $checks + 2 * $delays } {
+  file delete $view_file $early_file
+  stage_fail "$written tables written for [expr {$checks + 2 * $delays}] measured"
 }
 file delete $model_file
 foreach group {checks delays} {
   lassign $largest($group) change where
   puts [format "largest change to the %s: %+.1f ps (%s)" $group $change $where]
 }
-puts "wrote $view_file"
+puts "wrote $view_file and $early_file"

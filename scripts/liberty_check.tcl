@@ -51,8 +51,11 @@ if { $side == "block" } {
     fail "reading $::env(LIB_SPEF): $error"
   }
 } elseif { $side == "model" } {
-  if { [catch { read_liberty $::env(LIB_FILE) } error] } {
-    fail "reading $::env(LIB_FILE): $error"
+  # The late view for max analysis, the early one for min
+  foreach {side_flag name} {-max LIB_FILE -min LIB_EARLY_FILE} {
+    if { ![info exists ::env($name)] || [catch { read_liberty $side_flag $::env($name) } error] } {
+      fail "reading the $name view: [expr {[info exists error] ? $error : "not given"}]"
+    }
   }
 
   # Wrap the view in a top of the same ports

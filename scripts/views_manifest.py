@@ -9,9 +9,10 @@ import re
 import subprocess
 import sys
 
-VIEW_FILES = ["cpe.gds", "cpe.lef", "cpe_ss.lib", "cpe_tt.lib", "cpe_ff.lib", "cpe.v", "cpe.spef",
-              "cpe_func.sdc", "cpe_shift.sdc"]
-LIBERTY_CORNERS = {"cpe_ss.lib": "ss", "cpe_tt.lib": "tt", "cpe_ff.lib": "ff"}
+VIEW_FILES = ["cpe.gds", "cpe.lef", "cpe_ss.lib", "cpe_tt.lib", "cpe_ff.lib", "cpe_ss_early.lib",
+              "cpe_tt_early.lib", "cpe_ff_early.lib", "cpe.v", "cpe.spef", "cpe_func.sdc", "cpe_shift.sdc"]
+LIBERTY_CORNERS = {"cpe_ss.lib": "ss", "cpe_tt.lib": "tt", "cpe_ff.lib": "ff",
+                   "cpe_ss_early.lib": "ss", "cpe_tt_early.lib": "tt", "cpe_ff_early.lib": "ff"}
 
 
 def fail(message):
@@ -104,13 +105,13 @@ def main():
     lines.append("")
 
     lines.append("Liberty corners")
-    lines.append(f"{'file':{width}}  {'library':8}  {'process':>7}  {'voltage, V':>10}  {'temperature, C':>14}  operating conditions")
+    lines.append(f"{'file':{width}}  {'library':13}  {'process':>7}  {'voltage, V':>10}  {'temperature, C':>14}  operating conditions")
     for name, tag in LIBERTY_CORNERS.items():
         header = liberty_header(os.path.join(arguments.views, name))
         conditions = ", ".join(header["operating_conditions"]) or "none"
         if header["default_operating_conditions"]:
             conditions += f" (default {header['default_operating_conditions']})"
-        lines.append(f"{name:{width}}  {header['library']:8}  {header.get('nom_process', '-'):>7}  "
+        lines.append(f"{name:{width}}  {header['library']:13}  {header.get('nom_process', '-'):>7}  "
                      f"{header.get('nom_voltage', '-'):>10}  {header.get('nom_temperature', '-'):>14}  {conditions}")
         if tag not in header["library"]:
             print(f"note: {name} names its library {header['library']}, without the corner {tag}")

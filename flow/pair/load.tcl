@@ -49,11 +49,13 @@ foreach corner $stage_corners {
   foreach lib [lsort $libs] {
     read_liberty -corner $corner $lib
   }
-  set view $views/cpe_$view_tag($corner).lib
-  if { ![file exists $view] } {
-    stage_fail "$view is missing"
+  # The copies' late view for max analysis and their early view for min
+  foreach {side view} [list -max $views/cpe_$view_tag($corner).lib -min $views/cpe_$view_tag($corner)_early.lib] {
+    if { ![file exists $view] } {
+      stage_fail "$view is missing"
+    }
+    read_liberty -corner $corner $side $view
   }
-  read_liberty -corner $corner $view
 }
 
 # Read the netlist or the previous stage

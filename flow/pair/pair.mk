@@ -7,7 +7,8 @@ PAIR_LOAD = flow/pair/load.tcl flow/pair/pair.mk
 
 # The copies' views are named by relative path, so that make compares their
 # dates but never reaches the block's own rules for them
-PAIR_COPY_VIEWS = build/views/cpe.lef build/views/cpe_ss.lib build/views/cpe_ff.lib
+PAIR_COPY_VIEWS = build/views/cpe.lef build/views/cpe_ss.lib build/views/cpe_ff.lib \
+  build/views/cpe_ss_early.lib build/views/cpe_ff_early.lib
 
 # Strips around the copies, in um
 # West and east hold the port buffers and a VDD/VSS pair of M7 straps for
