@@ -149,7 +149,7 @@ VIEW_LIBS = $(foreach c,ss tt ff,$(VIEWS_DIR)/cpe_$(c).lib)
 # depend on the database, so that a flow that reads them never starts the
 # block's layout.
 views: $(VIEW_DB)
-	rm -f $(VIEW_LIBS) $(VIEWS_DIR)/cpe.lef $(VIEWS_DIR)/cpe_func.sdc $(VIEWS_DIR)/cpe_shift.sdc \
+	rm -f $(VIEW_LIBS) $(VIEW_LIBS:.lib=_early.lib) $(VIEWS_DIR)/cpe.lef $(VIEWS_DIR)/cpe_func.sdc $(VIEWS_DIR)/cpe_shift.sdc \
 	  $(VIEWS_DIR)/cpe.sdc $(VIEWS_DIR)/MANIFEST
 	$(MAKE) view-files
 
@@ -248,7 +248,8 @@ liberty-check:
 	    LIB_OUT=$(BUILD_DIR)/reports/liberty/block_$$corner.tsv \
 	    $(OPENROAD) scripts/liberty_check.tcl > $(BUILD_DIR)/reports/liberty/block_$$corner.log 2>&1 || \
 	    { echo "FAIL: block timing at $$corner, see $(BUILD_DIR)/reports/liberty/block_$$corner.log"; status=1; continue; }; \
-	  LIB_SIDE=model LIB_CORNER=$$corner LIB_FILE=$(VIEWS_DIR)/cpe_$$tag.lib LIB_NETLIST=$(LIB_NETLIST) \
+	  LIB_SIDE=model LIB_CORNER=$$corner LIB_FILE=$(VIEWS_DIR)/cpe_$$tag.lib \
+	    LIB_EARLY_FILE=$(VIEWS_DIR)/cpe_$${tag}_early.lib LIB_NETLIST=$(LIB_NETLIST) \
 	    LIB_OUT=$(BUILD_DIR)/reports/liberty/view_$$corner.tsv \
 	    sta -no_init -exit scripts/liberty_check.tcl > $(BUILD_DIR)/reports/liberty/view_$$corner.log 2>&1 || \
 	    { echo "FAIL: view timing at $$corner, see $(BUILD_DIR)/reports/liberty/view_$$corner.log"; status=1; continue; }; \
@@ -274,15 +275,17 @@ BLOCK_CHECKS = clock-report pin-offsets utilization scan-sim reset-sim reset-sim
 VIEW_CHECKS = liberty-check handoff-sdc-check pair-flat-timing
 OWN_CHECKS = $(BLOCK_CHECKS) $(VIEW_CHECKS)
 SIGNOFF_RUN ?= not named
+# --record renews runs/signoff.csv from both runs, --release judges the release bars
+SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = $(PROJECT_ROOT)/build/logs
 
 signoff:
 	$(MAKE) gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/cpe.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_cpe.log 2>&1 & block=$$!; \
+	signoff run signoff/cpe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_cpe.log 2>&1 & block=$$!; \
 	{ $(MAKE) views VIEW_RUN="$(SIGNOFF_RUN)" && $(MAKE) pair-gds && \
-	  signoff run signoff/cpe_pair.toml -j $(SIGNOFF_JOBS); } > $(SIGNOFF_LOGS)/signoff_pair.log 2>&1 & pair=$$!; \
+	  signoff run signoff/cpe_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); } > $(SIGNOFF_LOGS)/signoff_pair.log 2>&1 & pair=$$!; \
 	for check in $(BLOCK_CHECKS); do $(MAKE) $$check || { echo "FAIL: $$check"; status=1; }; done; \
 	wait $$pair || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_pair.log; \

@@ -16,7 +16,7 @@ r05  global routing, three attempts  global rt. -6.3    -0.07   -80.6   0       
 r06  detailed routing, GDS, signoff  signoff    -65.7   -7.3    -90.8   0        17      22,410
 r07  flow timing against signoff     final r06  -65.7   -6.9
 r08  frozen RTL at the fixed outline global rt. +25.7   0       -86.8   0        not run 23,252
-r09  ECO, views, both signoff runs signoff    -4.8    -0.06   +1.2    0        0       23,664
+r09  ECO, views, both signoff runs   signoff    -4.8    -0.06   +1.2    0        0       23,664
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
