@@ -44,14 +44,9 @@ if { [catch { global_route -start_incremental } error] } {
 }
 
 # Time the extracted wires, as sign-off does
-# The global-route estimate goes first, so that the repairs estimate every
-# net they create or change on its new global route. Without it they fell
-# back to wire-load models, on which the hold buffers cost 34 ps of setup
-# (run r09).
 # The extraction runs in a session of its own (flow/extract.tcl): run in
 # this one, it left three nets' global routes short of a pin, and the
 # repairs stopped on them (RSZ-0074, run r09).
-estimate_parasitics -global_routing
 rename_clashing_nets
 foreach corner $stage_corners {
   read_spef -corner $corner $build/6_1_fill.spef
@@ -68,6 +63,119 @@ foreach corner $stage_corners {
 read_constraints 1
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# Move registers off inner tree nets
+# The tree builder left u_core.u_egress.m_pred_tdata[123] on a net that
+# feeds leaf buffers, 20 ps ahead of every other register at SS and most
+# of the 81.9 ps of skew (run r10). Each register on a net that also feeds
+# a clock buffer moves to the net of the nearest leaf buffer of its tree.
+proc is_clock_buffer { inst } {
+  return [string match clkbuf_* [$inst getName]]
+}
+set moved_sinks 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set feeds_buffer 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set driver $inst
+    } elseif { [is_clock_buffer $inst] } {
+      set feeds_buffer 1
+    } elseif { [is_register $inst] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver == "" || ![is_clock_buffer $driver] || !$feeds_buffer || ![llength $sinks] } {
+    continue
+  }
+  if { ![regexp {^clkbuf_(?:leaf_\d+|\d+(?:_\d+)*(?:__f)?)_(.+)$} [$driver getName] -> tree] } {
+    stage_fail "no tree in the clock buffer name [$driver getName]"
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [$block getInsts] {
+      if { ![string match clkbuf_leaf_*_$tree [$leaf getName]] } {
+        continue
+      }
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if { $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if { $best == "" } {
+      stage_fail "no leaf buffer of $tree for [$inst getName]"
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts [format "moved %s from %s to %s, %.1f um from %s" [$inst getName] [$net getName] \
+      [$leaf_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
+    incr moved_sinks
+  }
+}
+puts "$moved_sinks registers moved off inner tree nets"
+
+# Balance the handoff leaves
+# The 83 handoff registers spread 12.3 ps at SS against 10, because the
+# leaf clk_handoff_leaf_north_1 ran 9 ps ahead of the other three (run
+# r10). Each leaf takes the buffer, from the sizes and thresholds below,
+# that gives the least spread at SS, where it is widest. On r10 that
+# brought the spread to 6.0, 4.8 and 3.8 ps at SS, TT and FF.
+set handoff_clock_pins {}
+foreach inst [handoff_registers] {
+  lappend handoff_clock_pins [sta::find_pin "[$inst getName]/CLK"]
+}
+proc handoff_spread { } {
+  set low 1e30
+  set high -1e30
+  foreach pin $::handoff_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [expr {$high - $low}]
+}
+set leaf_masters {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+puts [format "handoff spread before balancing: %.1f ps" [handoff_spread]]
+foreach leaf [get_cells clk_handoff_leaf_*] {
+  set best [get_property $leaf ref_name]
+  set best_spread [handoff_spread]
+  foreach master $leaf_masters {
+    replace_cell $leaf $master
+    set spread [handoff_spread]
+    if { $spread < $best_spread - 0.05 } {
+      set best $master
+      set best_spread $spread
+    }
+  }
+  replace_cell $leaf $best
+  puts [format "%s: %s, spread %.1f ps" [get_full_name $leaf] $best $best_spread]
+}
+
+# Estimate every net on its global route, then read the SPEF over it once
+# more, so that the repairs estimate every net they create or change on its
+# new global route. Without the estimate they fell back to wire-load
+# models, on which the hold buffers cost 34 ps of setup (run r09). The
+# clock edits above come before it, since the repairs refuse to start on
+# nets that edits made after it leave without parasitics (EST-0104, run
+# r11). The moved registers' two nets keep their SPEF of before the move
+# until the final extraction.
+estimate_parasitics -global_routing
+foreach corner $stage_corners {
+  read_spef -corner $corner $build/6_1_fill.spef
+}
+
 puts "before the ECO, on extracted wires"
 report_corner_slacks $stage_corners
 report_check_types -max_slew -max_capacitance -violators
@@ -147,7 +255,7 @@ foreach name [dict keys $before] {
     dict incr counts removed
   }
 }
-puts "ECO cells: $counts"
+puts "ECO cells: $counts, clock sinks moved: $moved_sinks"
 
 # Route the changed nets globally, then remove every signal wire, so that
 # the next stage routes the whole block in detail along the guides. An
