@@ -48,11 +48,12 @@ set m7_pitch [snap [expr {($east_start - $west_start) / $m7_steps}]]
 set east_start [expr {$west_start + $m7_steps * $m7_pitch}]
 puts [format "M7 pairs at x %.3f and %.3f, pitch %.3f" $west_start $east_start $m7_pitch]
 
-# Place M8 pairs every 2.4 um, with one pair inside the south strip and one
-# inside the north strip
+# Place M8 pairs every 1.44 um, with one pair inside the south strip and one
+# inside the north strip. Straps under 0.5 um wide may stand 0.04 um apart
+# and pdngen wants 1.36 um a pair, so the pairs cover two thirds of M8.
 set m8_width 0.48
 set m8_spacing 0.2
-set m8_pitch 2.4
+set m8_pitch 1.44
 set m8_pair [expr {2 * $m8_width + $m8_spacing}]
 set south_low [expr {$core_y + 0.1}]
 set south_high [expr {$copy_bottom - $m8_pair - 0.1}]
@@ -79,7 +80,10 @@ set bump_columns [expr {int(floor(($die_width - $pad) / $bump_pitch)) + 1}]
 set bump_rows [expr {int(floor(($die_height - $pad) / $bump_pitch)) + 1}]
 set bump_x [snap [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]]
 set bump_y [snap [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]]
-set m9_width 1.6
+# M9 straps of 3 um, the widest that keep the 1 um that wide M9 needs at
+# an 8 um pitch. With 0.48 um M8 straps every 2.4 um and 1.6 um M9 straps,
+# the grid dropped 2.8% once the copies drew their own power (run r10).
+set m9_width 3.0
 set m9_pitch 8.0
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 set m9_start [expr {fmod($bump_x - 2.0 - $core_x + 10 * $m9_pitch, $m9_pitch)}]
