@@ -12,7 +12,7 @@ registers and stream formats are in the interface specification. This
 guide gives what the top level must provide around the copies.
 
 Figures that come from a layout name the run that made them. The views
-that exist now are those of run r09, at the outline below.
+that exist now are those of run r10, at the outline below.
 
 Views
 =====
@@ -20,20 +20,33 @@ Views
 ``make views`` writes the views into ``build/views`` from the block's final
 database (``make views VIEW_RUN=r07`` also names the run in the manifest).
 
-================= =============================================================
-file              contents
-================= =============================================================
-``cpe.gds``       layout, with the SRAM macros as empty cells
-``cpe.lef``       abstract: pins, M7 supply pins, obstructions
-``cpe_ss.lib``    timing view at SS (0.63 V, 100 C), library ``cpe_ss``
-``cpe_tt.lib``    timing view at TT (0.70 V, 25 C), library ``cpe_tt``
-``cpe_ff.lib``    timing view at FF (0.77 V, 0 C), library ``cpe_ff``
-``cpe.v``         netlist of the routed block
-``cpe.spef``      parasitics of the routed block
-``cpe_func.sdc``  constraints of the functional mode
-``cpe_shift.sdc`` constraints of the scan shift mode
-``MANIFEST``      size and SHA-256 of every file, the database, run and commit
-================= =============================================================
+======================= =======================================================
+file                    contents
+======================= =======================================================
+``cpe.gds``             layout, with the SRAM macros as empty cells
+``cpe.lef``             abstract: pins, M7 supply pins, obstructions
+``cpe_ss.lib``          timing view at SS (0.63 V, 100 C), library ``cpe_ss``
+``cpe_tt.lib``          timing view at TT (0.70 V, 25 C), library ``cpe_tt``
+``cpe_ff.lib``          timing view at FF (0.77 V, 0 C), library ``cpe_ff``
+``cpe_ss_early.lib``    early view at SS for min analysis, ``cpe_ss_early``
+``cpe_tt_early.lib``    early view at TT, ``cpe_tt_early``
+``cpe_ff_early.lib``    early view at FF, ``cpe_ff_early``
+``cpe.v``               netlist of the routed block
+``cpe.spef``            parasitics of the routed block
+``cpe_func.sdc``        constraints of the functional mode
+``cpe_shift.sdc``       constraints of the scan shift mode
+``MANIFEST``            size and SHA-256 of every file, the database, run and
+                        commit
+======================= =======================================================
+
+Read the plain view of each corner for max (setup) analysis and its early
+view for min (hold) analysis, for example ``read_liberty -max cpe_ss.lib``
+and ``read_liberty -min cpe_ss_early.lib`` in OpenSTA. The two differ only
+in their clock-to-output tables. The block's earliest arrival at an output
+is about 5% shorter than its latest beyond the derates, because min
+analysis takes the cells' smaller pin capacitance, and a view with one arc
+would give you up to 25 ps too much hold at the block's outputs. The input
+checks of both views are the same.
 
 Each Liberty view names its corner in its library name and in an
 ``operating_conditions`` group (``ss_0p63v_100c``, ``tt_0p70v_25c`` and
@@ -98,7 +111,7 @@ ports                                       edge    layers  where
 Pins on the west and east edges alternate between M4 and M6, and every pin
 is 0.5 um long inside the outline. Bit ``i`` of ``north_data`` and of
 ``south_data`` lie at the same x, and so do the valid and ready pins. In run
-r09 they span x 87.228 to 118.428 um. The LEF gives every position.
+r10 they span x 87.228 to 118.428 um. The LEF gives every position.
 
 Keep-outs
 ---------
@@ -122,8 +135,8 @@ M7 strap with a via at each crossing. ``cpe_pair`` shows one such grid:
 ============ ====================================================================
 layer        ``cpe_pair``
 ============ ====================================================================
-M8           VDD and VSS pairs, 0.48 um wide, 0.2 um apart, every 2.4 um
-M9           1.6 um straps, 8 um pitch, alternating VDD and VSS
+M8           VDD and VSS pairs, 0.48 um wide, 0.2 um apart, every 1.44 um
+M9           3.0 um straps, 8 um pitch, alternating VDD and VSS
 vias         V7 arrays with 78 nm cut pitch, V8 arrays with 114 nm
 feed points  bumps on a 40 um grid, VDD and VSS in a checkerboard, each 16 um
              pad covering two M9 straps of its net
@@ -134,16 +147,23 @@ break the deck's cut spacing there.
 
 Static IR drop is 3% per rail, shared out as 2.0% inside the block and
 1.0% in your grid above the M7 pins. The block's share was measured with
-ideal supplies on its M7 pins and each SRAM macro drawing 3 mW.
+ideal supplies on its M7 pins and each SRAM macro drawing 3 mW. The pair's
+grid does not meet its 1.0% with both copies drawing their power: run r10's
+grid (M8 pairs every 2.4 um, 1.6 um M9 straps) dropped 2.77% on VDD and
+2.61% on VSS, and the grid in the table dropped 1.48% and 1.49% (``signoff run
+--only ir`` on a pair laid out with it). Together with the block's 1.27%
+that stays within the 3% of a rail, but not within the split. Plan your
+grid for about 1.5% above the pins at a 40 um bump pitch, or bring the
+bumps closer.
 
 ======================================== ============ ===========================
 figure                                   value        source
 ======================================== ============ ===========================
-power on the sustained workload, TT      122.5 mW     signoff power, run r06
-of which the SRAM macros                 51.9 mW      same, an estimate
-of which the clock tree                  18.3 mW      same
-leakage                                  1.3 mW       same
-IR drop in the block, VSS and VDD        1.25%, 1.20% signoff ir, run r06
+power on the sustained workload, TT      128.3 mW     signoff power, run r10
+of which the SRAM macros                 51.9 mW      run r06, an estimate
+of which the clock tree                  18.3 mW      run r06
+leakage                                  1.3 mW       run r06
+IR drop in the block, VSS and VDD        1.27%, 1.11% signoff ir, run r10
 ======================================== ============ ===========================
 
 The power is that of the testbench's sustained workload in the functional
@@ -156,22 +176,21 @@ Clocks and timing
 ``clk`` enters at its west pin and reaches the registers through the
 block's own tree. The insertion figures below come from ``make
 clock-report`` and the mean arrival from the hand-off SDC generator, both on
-the final database and SPEF of run r09 in the functional mode.
+the final database and SPEF of run r10 in the functional mode.
 
 =========================== ======== ======== ========
 figure, ps                  SS       TT       FF
 =========================== ======== ======== ========
-mean arrival at registers   273.2    210.1    178.1
-latest arrival (insertion)  324.4    263.6    235.2
-skew                        82.0     71.9     68.6
-handoff register spread     14.0     11.8     10.3
-``hclk`` mean arrival       93.7     70.8     59.2
+mean arrival at registers   274.6    211.1    178.8
+latest arrival (insertion)  326.4    265.1    236.4
+skew                        81.9     72.0     68.7
+handoff register spread     12.3     10.4     9.0
+``hclk`` mean arrival       93.7     70.8     59.3
 =========================== ======== ======== ========
 
 The limits are 350 ps insertion and 80 ps skew, and 10 ps of handoff
-register spread. Run r09 misses the skew at SS and the spread at every
-corner. Because every copy is the
-same layout, the copies present the same latency, and the skew between
+register spread. Run r10 misses the skew at SS and the spread at SS and
+TT. Because every copy is the same layout, the copies present the same latency, and the skew between
 copies is that of your tree at their ``clk`` pins. Keep it under 80 ps
 between neighbouring copies at every corner, and between copy 3, the wrap
 store and copy 0.
@@ -197,32 +216,32 @@ uncertainty, and a 2.0 ns ``hclk`` with 60 ps and 8 ps, and it times with
      - clk
      - 400 ps
      - 0
-     - 695.0 / 251.3
+     - 697.0 / 252.3
    * - west ``tready`` outputs
      - clk
      - 400 ps
      - 0
-     - 105.0 / -251.3
+     - 103.0 / -252.3
    * - east ``tready`` inputs
      - clk
      - 500 ps
      - 0
-     - 795.0 / 251.3
+     - 797.0 / 252.3
    * - east stream outputs
      - clk
      - 500 ps
      - 0
-     - 205.0 / -251.3
+     - 203.0 / -252.3
    * - ``north_data``, ``north_valid``, ``south_ready``
      - clk
      - 550 ps
      - -60 ps
-     - 845.0 / 191.3
+     - 847.0 / 192.3
    * - ``south_data``, ``south_valid``, ``north_ready``
      - clk
      - 550 ps
      - -20 ps
-     - 255.0 / -271.3
+     - 253.0 / -272.3
    * - ``ahb_*`` inputs, ``hresetn``
      - hclk
      - 800 ps
@@ -235,7 +254,7 @@ uncertainty, and a 2.0 ns ``hclk`` with 60 ps and 8 ps, and it times with
      - 698.7 / -86.2
 
 The last column gives the figures of ``cpe_func.sdc``, written against
-the clock port on the final database of run r09. An input figure is the
+the clock port on the final database of run r10. An input figure is the
 budget plus the clock latency of the register nearest the mean (its late
 arrival for ``-max``, its early arrival for ``-min``), and an output figure
 the budget less it. The scan ports of chains 0 to 14 have the budgets of
@@ -245,7 +264,7 @@ period.
 
 Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to
 carry 5 fF. Every output comes straight from a flop, and every switching
-input enters a buffer at its pin (run r09).
+input enters a buffer at its pin (run r10).
 
 Handoff contract
 ----------------
@@ -349,7 +368,7 @@ The block has 16 scan chains, stitched by location, with their inputs on
 the west edge and outputs on the east edge.
 
 ========= ======= ============= ==============================================
-chains    clock   flops (r09)   ports
+chains    clock   flops (r10)   ports
 ========= ======= ============= ==============================================
 0 to 14   clk     1,606, 1,607  ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
 15        hclk    180           ``scan_in[15]``, ``scan_out[15]``
@@ -365,12 +384,12 @@ shift    1           1             every flop shifts its chain and every clock g
 ======== =========== ============= ==================================================
 
 Only these two modes are constrained. The SRAM macros are on no chain.
-``make scan-sim`` flushed all 16 chains on the netlist of run r09.
+``make scan-sim`` flushed all 16 chains on the netlist of run r10.
 
 What was run
 ============
 
-The block is not signed off. These results are from run r09 and from the
+The design is not signed off. These results are from run r10 and from the
 checks run on its databases.
 
 .. list-table::
@@ -380,22 +399,23 @@ checks run on its databases.
    * - check
      - result
    * - ``signoff run`` of ``cpe``
-     - SIGNOFF FAIL: setup -4.8 ps at SS on 17 endpoints behind ``m_cand_tready``, 5 pins over the slew limit at SS and 4 at TT and FF. Hold at every corner and mode, DRC, routing, LVS, equivalence, gate-level simulation, IR and the clock and constraint checks pass.
+     - SIGNOFF PASS, 28 checks: setup +15.9 ps at SS, hold +2.1 ps or more at every corner and mode, no pin over the slew limit, DRC, routing, LVS, equivalence, gate-level simulation, IR and the clock and constraint checks.
    * - ``signoff run`` of ``cpe_pair``
-     - SIGNOFF FAIL on stale pending rows, the record of r06's figures and the old grid's feed points, all since corrected; setup +36.9 ps and hold +15.5 ps through the views, no DRC marker. The level check waits on the block.
+     - SIGNOFF FAIL on IR drop alone (2.77% against 1.0%), with 27 checks passing: setup +60.9 ps and hold +15.8 ps through the views, no DRC marker, and the level check on the block's passing run. A denser grid, which the flow now builds, reads 1.48% in an IR-only run.
    * - ``make liberty-check``
-     - Setup and input hold agree with the block within 5 ps. Output hold in the views is up to 24.8 ps (SS) and 16.7 ps (FF) more optimistic than the block's own timing. Time the top's hold at the block's outputs with that margin until it is met.
+     - Every port's setup and hold within 0.0 ps of the block at SS and FF, with the early views read for min analysis.
    * - ``make clock-report``
-     - Insertion 324.4 ps at SS; skew 82.0 ps at SS against 80, and the handoff registers spread 10.3 to 14.0 ps against 10.
-   * - ``tests/handoff_sdc_check.sh``
-     - The functional mode's SDC matches the block's own constraints within 0.04 ps at SS on 2,634 figures of 735 ports. The shift mode was not compared on r09.
+     - Insertion 326.4 ps at SS; skew 81.9 ps at SS against 80, and the handoff registers spread 12.3 ps at SS and 10.4 at TT against 10. The ECO of run r11 brings them to 62.5 ps and 9.7 ps, on a database without a sign-off run.
+   * - ``make handoff-sdc-check``
+     - Both modes' SDC match the block's own constraints within 0.04 ps at SS (2,634 and 2,606 figures of 735 ports).
+   * - ``make pair-flat-timing``
+     - Setup and hold met at SS and FF with the lower copy's clock 80 ps early and late; the least handoff hold is +40.7 ps at FF with that clock late.
 
 Figures that rest on the SRAM macros are estimates. The kit models them at
 the typical corner only, so their timing carries a 10% derate at every
 corner, their power is what their Liberty files and the 3 mW a macro state,
-and their layout is an abstract with no contents in the GDS. The IR drop of
-your grid with the copies' own current has not been analysed: the
-``cpe_pair`` run models each copy by a view that carries no power, so its
-0.26% counts only the pair's own cells. The column of four was simulated
-at RTL but never laid out, and no timing at TT has been compared between
-the views and the block.
+and their layout is an abstract with no contents in the GDS. The IR drop
+of the pair's grid takes each copy's power as one figure, the block's
+128.3 mW on the sustained workload. The column of four was simulated at
+RTL but never laid out, and no timing at TT has been compared between the
+views and the block.

@@ -1,0 +1,83 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 of ``cpe`` is the hand-off of the chroma prediction and
+mode-ranking engine as an ASAP7 hard macro for 1.0 GHz at SS, for four
+copies in a column. The block is **not signed off**: the items under
+`Open items`_ stand in ``signoff/pending`` with their figures and causes.
+
+The release run has not been made yet. The figures below are those of run
+r10 (``runs/r10_eco.rst``), the last run through both ``signoff`` runs.
+The flow has changed since in its ECO (run r11) and in the pair's grid, so
+the release run will differ from r10 in those.
+
+Views
+=====
+
+``make signoff`` builds both levels from an empty build folder and writes
+the views into ``build/views``. On a build folder that holds the final
+database, ``make views VIEW_RUN=<run>`` writes them again. The views and
+how to read them are in the integration guide (``doc/integration.rst``).
+
+======================= =====================================================
+file                    contents
+======================= =====================================================
+``cpe.gds``             layout, with the SRAM macros as empty cells
+``cpe.lef``             abstract
+``cpe_ss.lib``          timing at SS for max analysis, and ``_tt``, ``_ff``
+``cpe_ss_early.lib``    timing at SS for min analysis, and ``_tt``, ``_ff``
+``cpe.v``               netlist of the routed block
+``cpe.spef``            parasitics of the routed block
+``cpe_func.sdc``        stand-alone constraints of the functional mode
+``cpe_shift.sdc``       stand-alone constraints of the scan shift mode
+``MANIFEST``            size and SHA-256 of every view, run and commit
+======================= =====================================================
+
+Nothing in the views is committed. Build them from the release commit with
+the machine's tools: OpenROAD, Yosys, OpenROAD-flow-scripts (synthesis),
+KLayout, Verilator, Icarus Verilog and ``signoff``. A whole ``make signoff``
+takes about five and a half hours on 15 cores.
+
+Figures
+=======
+
+The release run has not been made, so this column stays empty. The
+figures of run r10 are the last that both ``signoff`` runs judged.
+
+=================================== =============================== ===========
+target                              run r10                         release run
+=================================== =============================== ===========
+``signoff`` of ``cpe``              PASS, 28 checks
+``signoff`` of ``cpe_pair``         FAIL on IR drop alone
+setup at SS                         +15.9 ps
+hold at SS, TT and FF               +2.1, +3.0, +2.1 ps
+slew at SS                          no pin over, worst 311.2 ps
+IR drop, block                      1.27% (VSS), 1.11% (VDD)
+IR drop, pair grid                  2.77% (1.48% on the new grid)
+power on the workload, TT           128.3 mW
+clock skew at SS                    81.9 ps (limit 80)
+handoff register spread at SS       12.3 ps (limit 10)
+utilization of the core             55.41% (54 within 1)
+SLVT share                          4.7%
+Liberty views against the block     within 0.0 ps at SS and FF
+=================================== =============================== ===========
+
+Open items
+==========
+
+Each row of ``signoff/pending`` is open in this release. Their figures
+and causes are given there and in the README.
+
+Known limitations
+=================
+
+- The SRAM macros are modelled at the typical corner only, with a 10%
+  derate at every corner. Their power and timing are estimates, and their
+  layout is an abstract with no contents in the GDS.
+- ``signoff`` takes one Liberty view per corner for a hard block, so the
+  sign-off of ``cpe_pair`` times hold at the copies' outputs with the late
+  view, which is up to 25 ps optimistic there. The flat timing of the pair
+  (``make pair-flat-timing``) times the copies' own netlists and covers it.
+- The column of four was simulated at RTL and never laid out.
+- The clock gate is the RVT cell ``ICGx1_ASAP7_75t_R`` in an LVT base.

@@ -10,86 +10,101 @@ models and three fused predictions) by Hadamard SATD plus lambda times
 rate, and returns the best four of every block with the winning prediction.
 It holds eight SRAM macros and about 160,000 placed cells.
 
-<img src="runs/r09_cpe_final.png" width="300" alt="routed cpe, run r09">
+<img src="runs/r10_cpe_final.png" width="300" alt="routed cpe, run r10">
 
-The routed block of run r09 at the fixed outline without its fillers
+The routed block of run r10 at the fixed outline without its fillers
 (HIST and LINE macros on the north edge, CTX and SRC on the south edge,
 clock buffers cyan, SLVT red).
 
-The block is **not signed off**. The RTL of commit `f0ca5a9` is frozen,
-with three changes since, each with its reason (`doc/plan.rst`, RTL
-freeze). Run r09 took the frozen RTL at the fixed outline from one
-`make signoff` in an empty build folder through synthesis, layout, the ECO
-stage, the views, the pair and both `signoff` runs. Its remaining misses
-stand in `signoff/pending` with their figures and below.
+The block's `signoff` run gives **SIGNOFF PASS** (run r10), but the design
+is **not signed off**: the pair's `signoff` run fails on its static IR
+drop, and two of the project's own checks fail on the block (clock skew
+and handoff register spread, and utilization). All three stand in
+`signoff/pending`. The RTL of commit `f0ca5a9` is frozen, with three
+changes since, each with its reason (`doc/plan.rst`, RTL freeze). Run r10
+took run r09's routed database through the ECO, final stage, views and
+both `signoff` runs again, with the port budgets read after the SPEF. Its
+stages before the ECO are r09's, made by one `make signoff` in an empty
+build folder. Release 1.0 (`doc/release.rst`) has not been cut yet.
+
+The flow of this commit goes beyond r10 in two places that no `signoff`
+run has judged yet: the ECO moves a stray clock sink and balances the
+handoff leaves (run r11, `runs/r11_clock.rst`, which passes the clock
+report at every corner), and the pair's grid has denser M8 and wider M9
+straps (1.48% of IR drop, `--only ir`).
 
 ## Targets and results
 
-Figures come from run r09 (`runs/r09_eco.rst`), whose stages ran the flow
-of commits `66a9c7a` to `282aec3` on the RTL of this commit, unless a
-row names another run. Bench, coverage and mutant figures hold for the RTL
-of this commit (CI and r09).
+Figures come from run r10 (`runs/r10_eco.rst`): its ECO and final stage
+ran the flow of commit `a3cee1b`, its views that of `7ef1f78`, on the
+database that run r09 (`runs/r09_eco.rst`) had routed with the flow of
+commits `66a9c7a` to `282aec3`. Bench, coverage and mutant figures hold
+for the RTL of this commit (CI and r10).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | -4.8 ps on 17 of 49,000 endpoints (TNS -61.6 ps), all from the `m_cand_tready` port through two hold buffers; r06: -65.7 ps on 376 | r09 signoff timing |
-| hold | met at SS, TT and FF | met in both modes at SS, TT and FF (worst +1.2 ps at FF, +1.8 at SS); r06: -90.8 ps at FF | r09 signoff timing |
-| slew | 320 ps at every corner | 5 pins over at SS (worst 353.3 ps), 4 at TT and 4 at FF; r06: 122 at SS | r09 signoff timing |
+| setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +15.9 ps in `func` (`m_pred_tready` to the egress), +465.7 ps in `shift`; r09: -4.8 ps | r10 signoff slack |
+| hold | met at SS, TT and FF | +2.1 ps at SS, +3.0 at TT, +2.1 at FF, in both modes | r10 signoff slack |
+| slew, capacitance | 320 ps, Liberty's | no pin over at any corner (worst 311.2 ps at SS); r09: 5 pins over | r10 signoff electrical |
 | throughput | one pass every 64 cycles | 64 | bench `workload` |
 | latency, last source beat to last record | at most 84 cycles | 83 | bench `workload`, `latency_jit` |
-| bit-exact function | against the C model | 16 bench items at RTL and 24 gate-level items on the routed netlist pass | r09 signoff bench, gatesim |
+| bit-exact function | against the C model | 16 bench items at RTL and 24 gate-level items on the routed netlist pass | r10 signoff bench, gatesim |
 | column of four | no copy stalls, 308 cycles a region | 308.0 for every copy, 110,592 records matched | `make column-sim` |
 | coverage | 90% lines and branches | 99.7% lines, 98.9% branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20; the pair's bench 30 of 30 and 19 of 20 (seed 7: 29 and 18) | signoff mutants |
-| cells | ceiling 290,000 | 154,042 synthesized, 160,122 routed (23,664 um2 without macros) | r09 |
-| utilization | 54% of the fixed core | 55.41% routed (53.96% placed), a miss of the own check's one-point window | r09 `make utilization` |
+| cells | ceiling 290,000 | 154,034 synthesized (sign-off's count), 160,114 routed (23,663 um2 without macros) | r10 |
+| utilization | 54% of the fixed core | 55.41% routed (53.96% placed), a miss of the own check's one-point window | r10 `make utilization` |
 | outline | die 55,070 to 55,085 um2 | die 205.632 x 267.84 um (55,076 um2), core 201.312 x 263.52 um | `flow/settings.mk`, floorplan check |
-| SLVT share | at most 25% | 4.7% | r09 `make utilization` |
-| scan | 16 chains | 15 `clk` chains of 1,606 to 1,607 flops and 1 `hclk` chain of 180, all shift with their length and parity | r09 `make scan-sim` |
-| clock insertion, skew | at most 350 ps and 80 ps | insertion 324.4 ps at SS, 263.6 at TT, 235.2 at FF; skew 82.0 ps at SS (a miss), 71.9 at TT, 68.6 at FF | r09 `make clock-report` |
-| handoff register spread | 10 ps at every corner | 14.0 ps at SS, 11.8 at TT, 10.3 at FF (a miss at every corner) | r09 `make clock-report` |
-| handoff pins | equal offsets and layers north and south | all 66 pairs on M5 at equal x | r09 `make pin-offsets` |
-| static IR | 2.0% in the block | passes | r09 signoff grid |
-| DRC, LVS | clean | no deck or router marker, LVS passes | r09 signoff drc, routing, lvs |
-| equivalence, crossings | pass | pass | r09 signoff equiv, crossings |
-| Liberty views | within 5 ps of the block's timing at SS and FF | setup and input hold agree; output hold differs on 308 checks at SS (up to 24.8 ps) and 279 at FF (16.7 ps) | r09 `make liberty-check` |
-| reset | no control output unknown after reset | all 11 known on the RTL and on the routed netlist | r09 `make reset-sim`, `reset-sim-netlist` |
-| pair | signed off | r09: SIGNOFF FAIL with 24 checks passing, setup +36.9 ps and hold +15.5 ps through the new views, no DRC marker; it failed on stale pending rows and the r06 feed points (IR passes with the new ones), and the level check waits on the block | r09 |
+| SLVT share | at most 25% | 4.7% | r10 `make utilization` |
+| power | on the sustained workload | 128.3 mW at TT (an estimate for the SRAM macros) | r10 signoff power |
+| scan | 16 chains | 15 `clk` chains of 1,606 to 1,607 flops and 1 `hclk` chain of 180, all shift with their length and parity | r10 `make scan-sim` |
+| clock insertion, skew | at most 350 ps and 80 ps | insertion 326.4 ps at SS, 265.1 at TT, 236.4 at FF; skew 81.9 ps at SS (a miss), 72.0 at TT, 68.7 at FF | r10 `make clock-report` |
+| handoff register spread | 10 ps at every corner | 12.3 ps at SS and 10.4 at TT (misses), 9.0 at FF | r10 `make clock-report` |
+| port registers' clock | within 50 ps of the mean | 46.4 ps at SS, at `m_pred_tdata[123]` | r10 signoff clocks |
+| handoff pins | equal offsets and layers north and south | all 66 pairs on M5 at equal x | r10 `make pin-offsets` |
+| static IR | 2.0% in the block | 1.27% on VSS, 1.11% on VDD | r10 signoff ir |
+| DRC, LVS | clean | no deck or router marker, LVS passes | r10 signoff drc, routing, lvs |
+| equivalence, crossings | pass | pass | r10 signoff equiv, crossings |
+| Liberty views | within 5 ps of the block's timing at SS and FF | every port's setup and hold within 0.0 ps at SS and FF, with the early views for min analysis; r09: 308 output hold checks over | r10 `make liberty-check` |
+| stand-alone SDC | equal to the block's own | both modes within 0.04 ps on 2,634 and 2,606 figures | r10 `make handoff-sdc-check` |
+| pair, flat | setup and hold with the lower copy's clock 80 ps early and late | met at SS and FF; handoff hold +40.7 ps at FF with the lower clock 80 ps late | r10 `make pair-flat-timing` |
+| reset | no control output unknown after reset | all 11 known on the RTL and on the routed netlist | r10 `make reset-sim`, `reset-sim-netlist` |
+| pair | signed off | SIGNOFF FAIL on IR alone (27 checks pass): 2.77% on VDD against 1.0% with both copies drawing their power; setup +60.9 ps and hold +15.8 ps through the views, the level check passes on the block's PASS; a denser grid reads 1.48% | r10 signoff of `cpe_pair`, `--only ir` of the denser grid |
 
 ## What is open
 
-Run r09 closed hold, the port buffers, DRC and the router's markers,
-and the floorplan, scan, pin, reset and sign-off checks named in the table.
-The block's `signoff` run ended SIGNOFF FAIL with 24 checks passing; apart
-from the misses below it failed only on pending rows that nothing fails
-now (removed since) and on the record of r06's figures. These remain, each
-with its figure in `signoff/pending`:
+Run r10 closed setup and slew in sign-off, and the Liberty check, the
+stand-alone SDC of the shift mode and the flat timing of the pair among
+the project's checks. The block's `signoff` run passes every check
+(SIGNOFF PASS, 28 checks), and both runs renewed their rows of
+`runs/signoff.csv`. These remain, each with its figure in
+`signoff/pending`:
 
-- **Setup at SS** misses by 4.8 ps on 17 endpoints, all from the
-  `m_cand_tready` port to the egress registers. Two delay buffers that the
-  ECO put on that input for hold at FF take 185 ps at SS. The flow read
-  +14.1 ps on that path with the slow and fast corners loaded together, as
-  its ECO and final stage do, and -14.3 ps with the slow corner alone, so
-  the ECO saw no miss there. The cause is not yet confirmed.
-- **Slew**: 5 pins at SS, 4 at TT and 4 at FF, on nets that the ECO changed
-  after its slew repair.
-- **Clock tree**: skew reaches 82.0 ps at SS against 80, and the 83
-  handoff registers spread 10.3 to 14.0 ps against 10 (`make
-  clock-report`).
+- **IR drop of the pair**: with both copies drawing the block's 128.3 mW,
+  the pair's M8 and M9 grid drops 2.77% on VDD and 2.61% on VSS against its
+  1.0% share (r09's run had given the copies no power). Denser M8 pairs and
+  3 um M9 straps, the widest that the spacing rules allow at these pitches,
+  bring it to 1.48% and 1.49%. With the block's 1.27% the rail stays within
+  the 3% of the requirements, but the 2.0/1.0 split of the architecture is
+  not met, and the 40 um bump grid is the architecture's.
+- **Clock tree**: skew reaches 81.9 ps at SS against 80, because one
+  register (`u_core.u_egress.m_pred_tdata[123]`) hangs on an inner tree
+  net and is clocked 20 ps ahead of all others. The 83 handoff registers
+  spread 12.3 ps at SS and 10.4 at TT against 10, because one of their
+  four leaf buffers runs 9 ps ahead. Run r11 fixed both in the ECO (skew
+  62.5 ps and spread 9.7 ps at SS), but left three pins 3.2 ps over the
+  slew limit, so the flow now repairs slew with a 20 ps margin; that run
+  (r11b) had not finished when this was written.
 - **Utilization** of the fixed core is 55.41%, against 54% within a point.
-- **Liberty views**: output hold in the views stays up to 24.8 ps (SS) and
-  16.7 ps (FF) more optimistic than the block's own timing, because a view
-  carries one clock-to-output arc per edge for both its late and early
-  figures. Setup and input hold agree.
-- **The pair** passed every check of its r09 run but the level check,
-  which waits on the block's PASS, once its pending rows and feed points
-  are brought up to date. No `signoff run --record` has been made since
-  r06, so `runs/signoff.csv` still holds r06's figures and both levels'
-  record check fails until it is renewed.
-- **Not run on r09**: the flat timing of the pair (`make pair-flat-timing`)
-  and the stand-alone SDC check of the shift mode, which the session's end
-  cut off; the functional mode's SDC matched the block within 0.04 ps on
-  2,634 figures.
+  About 2,200 delay buffers for hold, at global routing and in the ECO,
+  come on top of the 53.96% of placement.
+- The stages from placement to global routing still read the constraints
+  before their wire estimate, so their port budgets count from a register
+  up to 17 ps off the mean. Their 60 ps setup margin covers it, and the
+  ECO and final stage read them after the SPEF.
+- `signoff` takes one Liberty view per corner for a hard block, so the
+  pair's sign-off times hold at the copies' outputs on the late view, up to
+  25 ps optimistic there. The pair's flat timing covers those paths.
 - The clock gate uses the RVT cell `ICGx1_ASAP7_75t_R` while LVT is the
   base.
 
@@ -111,13 +126,15 @@ on `cpe`, `lock,design,bench,mutants` on `cpe_pair` and `--early` on the
 pair's netlist, the flow of `cpe` through global placement with its own
 checks, the floorplan, scan and pin-offset checks (each also on a bad
 input), `signoff run --early` on the placed database, and the reset
-simulation of the RTL with the bad inputs of both its modes. It took 22
-minutes in a clean clone with an empty HOME (commit `282aec3`), beside a
-detailed route.
+simulation of the RTL with the bad inputs of both its modes. It took 25
+minutes in a clean clone with an empty HOME (commit `809d1e4`), beside a
+detailed route and a `signoff` run.
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
-`signoff` on each and the project's own checks (`SIGNOFF_RUN=r09` names
-the run in the views' manifest). It takes about five hours on 15 cores.
+`signoff` on each and the project's own checks (`SIGNOFF_RUN=r10` names
+the run in the views' manifest, and `SIGNOFF_ARGS=--record` or `--release`
+reaches both `signoff` runs). It takes about five and a half hours on 15
+cores.
 Once the block's GDS stands, its `signoff` run goes on beside the views,
 the pair and the checks that read only the block, with logs in
 `build/logs`. Its parts:
@@ -125,12 +142,12 @@ the pair and the checks that read only the block, with logs in
 | target | what it does |
 |---|---|
 | `make place`, `cts`, `repair`, `grt`, `route`, `fill` | the block's stages, each saving a database in `build/cpe` |
-| `make eco` | extraction of the routed block in a session of its own, repair of slew, setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets, a detailed route of every signal net along the kept guides, and fill (`6_1_fill.spef`, `6_2_eco` to `6_4_eco_fill`) |
+| `make eco` | extraction of the routed block in a session of its own, the constraints read after the SPEF, a stray clock sink moved to a leaf and the handoff leaves balanced, repair of slew, setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets, a detailed route of every signal net along the kept guides, and fill (`6_1_fill.spef`, `6_2_eco` to `6_4_eco_fill`) |
 | `make final`, `gds` | final database, DEF, netlists and SPEF from the ECO, timed on its own extraction; GDS |
-| `make views` | abstract LEF, Liberty at SS, TT and FF (one session each, operating conditions named for the corner), netlist, SPEF, GDS, stand-alone SDC of each mode and a manifest in `build/views` |
+| `make views` | abstract LEF, Liberty at SS, TT and FF with an early view of each for min analysis (one session a corner, operating conditions named for the corner), netlist, SPEF, GDS, stand-alone SDC of each mode and a manifest in `build/views` |
 | `make pair-gds` | the pair's stages in `build/cpe_pair`, on the block's views |
 | `make clock-report` | insertion, skew and handoff register spread at every corner and mode |
-| `make liberty-check` | each view's port setup, hold and clock-to-out against the block's own timing at SS and FF (5 ps), then the check's own test |
+| `make liberty-check` | each view's port setup and hold (the early view for min analysis) against the block's own timing at SS and FF (5 ps), then the check's own test |
 | `make handoff-sdc-check` | the stand-alone SDC against the block's own, port by port at SS (1 ps) |
 | `make pin-offsets`, `make utilization` | north and south pin pairs; utilization of the fixed core and SLVT share of the routed block |
 | `make scan-sim` | flush of all 16 scan chains on the layout netlist |
