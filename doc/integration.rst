@@ -401,7 +401,7 @@ checks run on its databases.
    * - ``signoff run`` of ``cpe``
      - SIGNOFF PASS, 28 checks: setup +15.9 ps at SS, hold +2.1 ps or more at every corner and mode, no pin over the slew limit, DRC, routing, LVS, equivalence, gate-level simulation, IR and the clock and constraint checks.
    * - ``signoff run`` of ``cpe_pair``
-     - SIGNOFF FAIL on IR drop alone (2.77% against 1.0%), with 27 checks passing: setup +60.9 ps and hold +15.8 ps through the views, no DRC marker, and the level check on the block's passing run. A denser grid, which the flow now builds, reads 1.48% in an IR-only run.
+     - SIGNOFF FAIL on IR drop alone (2.77% against 1.0%), with 27 checks passing: setup +60.9 ps and hold +15.8 ps through the views, no DRC marker, and the level check on the block's passing run. A denser grid, which the flow now builds, reads 1.48% and passes the DRC, LVS, routing and grid checks in a run of those checks alone.
    * - ``make liberty-check``
      - Every port's setup and hold within 0.0 ps of the block at SS and FF, with the early views read for min analysis.
    * - ``make clock-report``

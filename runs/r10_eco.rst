@@ -134,8 +134,9 @@ it from the 40 um checkerboard of bumps. A pair laid out with M8 pairs
 every 1.44 um and 3 um M9 straps (the widest that the wide-metal spacing
 of 1 um allows at an 8 um pitch; a wider M8 pair no longer fits the north
 and south strips) read 1.48% on VDD and 1.49% on VSS in ``signoff run
---only ir``. The flow now builds that grid. Its full sign-off run is still
-to be made. The pending row was added while the pair's run was going, so
+--only ir``, and passed placement, grid, routing, LVS and DRC in a run of
+those checks alone. The flow now builds that grid. Its full sign-off run
+is still to be made. The pending row was added while the pair's run was going, so
 that run counts the miss as a failure, not as open.
 
 Views and the Liberty check
