@@ -75,10 +75,8 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 # ECO on the routed block
 # The repairs estimate the wires that they create or change. The margins
 # cover that estimate against the extraction that follows.
-# With a slew margin of 10 ps, three pins ended 3.2 ps over the limit
-# after the ECO's route (run r11).
 export ECO_SETUP_MARGIN = 10
-export ECO_SLEW_MARGIN = 20
+export ECO_SLEW_MARGIN = 10
 
 # Fill
 # Fillers alone, since decap cells added after routing can break spacing to

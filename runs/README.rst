@@ -19,7 +19,7 @@ r08  frozen RTL at the fixed outline global rt. +25.7   0       -86.8   0       
 r09  ECO, views, both signoff runs   signoff    -4.8    -0.06   +1.2    0        0       23,664
 r10  budgets after SPEF, early view  signoff    +15.9   0       +2.1    0        0       23,663
 r11  clock sinks, handoff leaves     final      +14.9   0       +1.3    0        0
-r11b r11, 20 ps slew margin          killed
+r11b r11, 20 ps slew margin          final      +15.5   0       +0.0    0        0
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before

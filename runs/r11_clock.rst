@@ -85,15 +85,33 @@ r11 passes the clock report at every corner, with the handoff spread
 0.3 ps inside its limit at SS: the route after the ECO took 2.6 ps of the
 7.1 ps that the balance had left. Its final stage found three pins over the
 slew limit by up to 3.2 ps, which the 10 ps margin of the ECO's slew repair
-on the estimate did not cover. The flow's margin is now 20 ps.
+on the estimate did not cover.
 
-r11b repeated the ECO with the 20 ps margin. Its slew repair found 62 nets
+r11b repeated the ECO with a 20 ps margin. Its slew repair found 62 nets
 on the estimate and added 76 buffers (18 at 10 ps), and the ECO added
-1,131 cells in all. Its detailed route was killed by the kernel for want
-of memory (27.7 GB, beside the pair's sign-off run and a deck run) after
-29 minutes, and was started again. Its results were not in when this
-record was written, so the flow of ``ECO_SLEW_MARGIN = 20`` has no final
-stage yet.
+1,131 cells in all. Its first detailed route was killed by the kernel for
+want of memory (27.7 GB, beside the pair's sign-off run and a deck run);
+the second ran clean in 30 minutes.
+
+=============================== ====================
+figure, r11b                    value
+=============================== ====================
+setup at SS, final stage        +15.5 ps
+hold at SS and FF, final stage  +0.0, +1.3 ps
+pins over the slew limit at SS  6 (worst 323.7 ps)
+clock skew at SS, TT, FF        61.3, 58.6, 60.2 ps
+handoff spread at SS, TT, FF    9.4, 7.4, 5.9 ps
+=============================== ====================
+
+The wider margin did not help: the same three pins are over again, with
+three more. All six are loads of two input port buffers
+(``input21655`` and ``input21632``, ``BUFx4``, four or five loads each),
+whose nets the ECO did not change. Their SPEF came from the route before
+the ECO, and the detailed route of every net along the kept guides
+lengthened them. r10, without the clock edits, left them under the limit.
+The margin is back at 10 ps, and the cause is open: the next step is to
+time the slew of the port buffers' nets after the ECO's route and size
+those buffers in a second, scripted round.
 
 Neither run had a ``signoff`` run. The checks that they change (slack,
 electrical, clocks and the port skew) are judged next by the release run.

@@ -93,8 +93,10 @@ the project's checks. The block's `signoff` run passes every check
   spread 12.3 ps at SS and 10.4 at TT against 10, because one of their
   four leaf buffers runs 9 ps ahead. Run r11 fixed both in the ECO (skew
   62.5 ps and spread 9.7 ps at SS), but left three pins 3.2 ps over the
-  slew limit, so the flow now repairs slew with a 20 ps margin; that run
-  (r11b) had not finished when this was written.
+  slew limit on the nets of two input port buffers, which the ECO did not
+  change and its route lengthened. A 20 ps slew margin (run r11b) left six,
+  so the margin stays at 10 ps, and the flow of this commit is expected to
+  miss slew by about 3 ps until those nets are repaired after the route.
 - **Utilization** of the fixed core is 55.41%, against 54% within a point.
   About 2,200 delay buffers for hold, at global routing and in the ECO,
   come on top of the 53.96% of placement.
