@@ -183,9 +183,22 @@ report_check_types -max_slew -max_capacitance -violators
 # Repair slew and capacitance, then setup and hold, and setup again
 # The hold buffers on the port paths take setup slack, so setup is repaired
 # once more, leaving the hold buffers in place, and hold checked after it.
+#
+# Slew is also repaired on wire length: no buffer drives more than 100 um.
+# The input port buffers stand at their pins, and some of their nets run
+# up to 167 um along the west edge on M3 to loads at the far end. The ECO's
+# route of those nets, among its new cells near the edge, came out with up
+# to 40% more wire capacitance than the first route, and their far loads
+# went from 191 and 217 ps to 321 and 324 ps at SS against the 320 ps limit
+# (runs r11 and r11b), while the repairs had seen them far inside it on the
+# first route's extraction. A buffer every 100 um at most bounds what a
+# reroute can add. On run r09's route this limit buffers 247 nets with 265
+# buffers, 68 of them port buffer nets (repeaters made in the database
+# instead, before the estimate, stopped it with EST-0005 or EST-0104).
+set eco_max_wire_length 100
 unset_dont_use $::env(SLVT_CELLS)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
@@ -199,7 +212,7 @@ set_dont_use $::env(HOLD_CELLS)
 # Slew once more, since the hold buffers drive nets that the first repair
 # never saw: 5 pins over the limit at SS after run r09's ECO, all on nets
 # that it changed after its slew repair
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
 puts "after the repairs, extracted and estimated wires"
 report_corner_slacks $stage_corners
 report_check_types -max_slew -max_capacitance -violators
