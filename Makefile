@@ -167,9 +167,13 @@ $(VIEWS_DIR)/cpe_%.lib: flow/views.tcl flow/constraints/cpe_func.sdc
 	  CPE_SDC=$(PROJECT_ROOT)/flow/constraints/cpe_func.sdc \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/view_$*.log
 
-$(VIEWS_DIR)/cpe.lef: flow/abstract.tcl
+# The abstract gives each M7 supply strap as abutting segments of 5.4 um,
+# one for each M6 crossing where the block's current enters it, so that a
+# grid solver at the top draws a copy's current along its straps
+$(VIEWS_DIR)/cpe.lef: flow/abstract.tcl scripts/split_supply_pins.py
 	mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
 	VIEW_DB=$(VIEW_DB) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/view_lef.log
+	python3 scripts/split_supply_pins.py $@ $@.split --layer M7 --pitch 5.4 && mv $@.split $@
 
 # Stand-alone constraints of each mode, with the port budgets as numbers
 # against the clock ports. Each corner is measured in a session of its own,

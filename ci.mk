@@ -38,6 +38,8 @@ ci-layout: ci-model
 	  --out $(CI_DIR)/signoff-cpe-early
 
 # Four-state reset simulation of the RTL in Icarus, and the bad inputs of
-# both its modes (the netlist mode runs on the routed netlist in make signoff)
+# both its modes (the netlist mode runs on the routed netlist in make signoff),
+# and the test of the abstract's strap segments
 ci-sim: ci-model
 	$(MAKE) reset-sim test-reset-sim test-reset-sim-netlist
+	tests/split_pins_check.sh
