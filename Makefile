@@ -273,29 +273,36 @@ pin-offsets: $(BUILD_DIR)/6_final.odb
 
 # Every level to GDS, the sign-off command on each, and the checks of the
 # project's own. Runs for hours, outside CI. Once the block's GDS stands, its
-# sign-off runs beside the views, the pair and the checks that read only the
-# block; each of the two runs logs to a file of its own.
+# sign-off runs beside the views, the pair's layout and the checks that read
+# only the block. The pair's sign-off starts when the block's has ended,
+# since its levels check reads the block's report under build/signoff, which
+# a block run empties when it starts. Each run logs to a file of its own.
 BLOCK_CHECKS = clock-report pin-offsets utilization scan-sim reset-sim reset-sim-netlist
 VIEW_CHECKS = liberty-check handoff-sdc-check pair-flat-timing
 OWN_CHECKS = $(BLOCK_CHECKS) $(VIEW_CHECKS)
 SIGNOFF_RUN ?= not named
-# --record renews runs/signoff.csv from both runs, --release judges the release bars
+# --record renews runs/signoff.csv from both runs, --release judges the
+# release bars (signoff takes the two in runs of their own)
 SIGNOFF_ARGS ?=
+# Jobs of the block's run, beside the views and the checks, and of the
+# pair's, which runs alone
+SIGNOFF_BLOCK_JOBS ?= 12
+SIGNOFF_PAIR_JOBS ?= 14
 SIGNOFF_LOGS = $(PROJECT_ROOT)/build/logs
 
 signoff:
 	$(MAKE) gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/cpe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_cpe.log 2>&1 & block=$$!; \
-	{ $(MAKE) views VIEW_RUN="$(SIGNOFF_RUN)" && $(MAKE) pair-gds && \
-	  signoff run signoff/cpe_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); } > $(SIGNOFF_LOGS)/signoff_pair.log 2>&1 & pair=$$!; \
+	signoff run signoff/cpe.toml -j $(SIGNOFF_BLOCK_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_cpe.log 2>&1 & block=$$!; \
+	{ $(MAKE) views VIEW_RUN="$(SIGNOFF_RUN)" && $(MAKE) pair-gds; } > $(SIGNOFF_LOGS)/pair_layout.log 2>&1 & layout=$$!; \
 	for check in $(BLOCK_CHECKS); do $(MAKE) $$check || { echo "FAIL: $$check"; status=1; }; done; \
-	wait $$pair || status=1; \
-	tail -n 3 $(SIGNOFF_LOGS)/signoff_pair.log; \
+	wait $$layout || { echo "FAIL: views or the pair's layout, see $(SIGNOFF_LOGS)/pair_layout.log"; status=1; }; \
 	for check in $(VIEW_CHECKS); do $(MAKE) $$check || { echo "FAIL: $$check"; status=1; }; done; \
 	wait $$block || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_cpe.log; \
+	signoff run signoff/cpe_pair.toml -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_pair.log 2>&1 || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff_pair.log; \
 	exit $$status
 
 # The stand-alone constraints of the views against the block's own, at SS
