@@ -12,7 +12,7 @@ registers and stream formats are in the interface specification. This
 guide gives what the top level must provide around the copies.
 
 Figures that come from a layout name the run that made them. The views
-that exist now are those of run r10, at the outline below.
+that exist now are those of run r12, at the outline below.
 
 Views
 =====
@@ -111,7 +111,7 @@ ports                                       edge    layers  where
 Pins on the west and east edges alternate between M4 and M6, and every pin
 is 0.5 um long inside the outline. Bit ``i`` of ``north_data`` and of
 ``south_data`` lie at the same x, and so do the valid and ready pins. In run
-r10 they span x 87.228 to 118.428 um. The LEF gives every position.
+r12 they span x 87.228 to 118.428 um. The LEF gives every position.
 
 Keep-outs
 ---------
@@ -145,25 +145,30 @@ feed points  bumps on a 40 um grid, VDD and VSS in a checkerboard, each 16 um
 Space the via cuts above M6 as the pair does, because the default arrays
 break the deck's cut spacing there.
 
+The abstract gives each M7 strap as 49 abutting rectangles of about
+5.4 um, one for each M6 crossing below it, where the block's current
+enters the strap; their union is the strap. A grid solver that takes a pin
+shape as one node at its centre, as OpenROAD's PSM does, then draws a
+copy's current along its straps. With each strap as one rectangle, the
+whole 128.3 mW of a copy entered the pair's grid along one line through
+the copy's middle, and the grid in the table read 1.48% there.
+
 Static IR drop is 3% per rail, shared out as 2.0% inside the block and
 1.0% in your grid above the M7 pins. The block's share was measured with
 ideal supplies on its M7 pins and each SRAM macro drawing 3 mW. The pair's
-grid does not meet its 1.0% with both copies drawing their power: run r10's
-grid (M8 pairs every 2.4 um, 1.6 um M9 straps) dropped 2.77% on VDD and
-2.61% on VSS, and the grid in the table dropped 1.48% and 1.49% (``signoff run
---only ir`` on a pair laid out with it). Together with the block's 1.27%
-that stays within the 3% of a rail, but not within the split. Plan your
-grid for about 1.5% above the pins at a 40 um bump pitch, or bring the
-bumps closer.
+grid in the table, with both copies drawing their power through the
+segmented pins, drops 0.36% on VDD and 0.16% on VSS against its 1.0% (run r12). Run r10's grid (M8 pairs every
+2.4 um, 1.6 um M9 straps, whole straps in the abstract) dropped 2.77% on
+VDD and 2.61% on VSS.
 
 ======================================== ============ ===========================
 figure                                   value        source
 ======================================== ============ ===========================
-power on the sustained workload, TT      128.3 mW     signoff power, run r10
+power on the sustained workload, TT      128.3 mW     signoff power, run r12
 of which the SRAM macros                 51.9 mW      run r06, an estimate
 of which the clock tree                  18.3 mW      run r06
 leakage                                  1.3 mW       run r06
-IR drop in the block, VSS and VDD        1.27%, 1.11% signoff ir, run r10
+IR drop in the block, VSS and VDD        1.27%, 1.11% signoff ir, run r12
 ======================================== ============ ===========================
 
 The power is that of the testbench's sustained workload in the functional
@@ -176,21 +181,21 @@ Clocks and timing
 ``clk`` enters at its west pin and reaches the registers through the
 block's own tree. The insertion figures below come from ``make
 clock-report`` and the mean arrival from the hand-off SDC generator, both on
-the final database and SPEF of run r10 in the functional mode.
+the final database and SPEF of run r12 in the functional mode.
 
 =========================== ======== ======== ========
 figure, ps                  SS       TT       FF
 =========================== ======== ======== ========
-mean arrival at registers   274.6    211.1    178.8
-latest arrival (insertion)  326.4    265.1    236.4
-skew                        81.9     72.0     68.7
-handoff register spread     12.3     10.4     9.0
+mean arrival at registers   275.3    211.8    179.4
+latest arrival (insertion)  331.0    269.8    241.2
+skew                        64.4     63.2     65.0
+handoff register spread     8.3      6.2      4.6
 ``hclk`` mean arrival       93.7     70.8     59.3
 =========================== ======== ======== ========
 
 The limits are 350 ps insertion and 80 ps skew, and 10 ps of handoff
-register spread. Run r10 misses the skew at SS and the spread at SS and
-TT. Because every copy is the same layout, the copies present the same latency, and the skew between
+register spread. Run r12 meets all three at every corner in both modes.
+Because every copy is the same layout, the copies present the same latency, and the skew between
 copies is that of your tree at their ``clk`` pins. Keep it under 80 ps
 between neighbouring copies at every corner, and between copy 3, the wrap
 store and copy 0.
@@ -216,32 +221,32 @@ uncertainty, and a 2.0 ns ``hclk`` with 60 ps and 8 ps, and it times with
      - clk
      - 400 ps
      - 0
-     - 697.0 / 252.3
+     - 697.2 / 253.4
    * - west ``tready`` outputs
      - clk
      - 400 ps
      - 0
-     - 103.0 / -252.3
+     - 102.8 / -253.4
    * - east ``tready`` inputs
      - clk
      - 500 ps
      - 0
-     - 797.0 / 252.3
+     - 797.2 / 253.4
    * - east stream outputs
      - clk
      - 500 ps
      - 0
-     - 203.0 / -252.3
+     - 202.8 / -253.4
    * - ``north_data``, ``north_valid``, ``south_ready``
      - clk
      - 550 ps
      - -60 ps
-     - 847.0 / 192.3
+     - 847.2 / 193.4
    * - ``south_data``, ``south_valid``, ``north_ready``
      - clk
      - 550 ps
      - -20 ps
-     - 253.0 / -272.3
+     - 252.8 / -273.4
    * - ``ahb_*`` inputs, ``hresetn``
      - hclk
      - 800 ps
@@ -254,7 +259,7 @@ uncertainty, and a 2.0 ns ``hclk`` with 60 ps and 8 ps, and it times with
      - 698.7 / -86.2
 
 The last column gives the figures of ``cpe_func.sdc``, written against
-the clock port on the final database of run r10. An input figure is the
+the clock port on the final database of run r12. An input figure is the
 budget plus the clock latency of the register nearest the mean (its late
 arrival for ``-max``, its early arrival for ``-min``), and an output figure
 the budget less it. The scan ports of chains 0 to 14 have the budgets of
@@ -264,7 +269,7 @@ period.
 
 Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to
 carry 5 fF. Every output comes straight from a flop, and every switching
-input enters a buffer at its pin (run r10).
+input enters a buffer at its pin (run r12).
 
 Handoff contract
 ----------------
@@ -368,7 +373,7 @@ The block has 16 scan chains, stitched by location, with their inputs on
 the west edge and outputs on the east edge.
 
 ========= ======= ============= ==============================================
-chains    clock   flops (r10)   ports
+chains    clock   flops (r12)   ports
 ========= ======= ============= ==============================================
 0 to 14   clk     1,606, 1,607  ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
 15        hclk    180           ``scan_in[15]``, ``scan_out[15]``
@@ -384,13 +389,14 @@ shift    1           1             every flop shifts its chain and every clock g
 ======== =========== ============= ==================================================
 
 Only these two modes are constrained. The SRAM macros are on no chain.
-``make scan-sim`` flushed all 16 chains on the netlist of run r10.
+``make scan-sim`` flushed all 16 chains on the netlist of run r12.
 
 What was run
 ============
 
-The design is not signed off. These results are from run r10 and from the
-checks run on its databases.
+The design is not signed off: the utilization of the routed block misses
+the project's own check (55.51% against 54% within a point). These results
+are from run r12 and from the checks run on its databases.
 
 .. list-table::
    :header-rows: 1
@@ -399,23 +405,26 @@ checks run on its databases.
    * - check
      - result
    * - ``signoff run`` of ``cpe``
-     - SIGNOFF PASS, 28 checks: setup +15.9 ps at SS, hold +2.1 ps or more at every corner and mode, no pin over the slew limit, DRC, routing, LVS, equivalence, gate-level simulation, IR and the clock and constraint checks.
+     - SIGNOFF PASS, 28 checks: setup +9.9 ps at SS, hold +1.4 ps or more at every corner and mode, no pin over the slew limit (worst 299.9 ps), DRC, routing, LVS, equivalence, gate-level simulation, IR and the clock and constraint checks.
    * - ``signoff run`` of ``cpe_pair``
-     - SIGNOFF FAIL on IR drop alone (2.77% against 1.0%), with 27 checks passing: setup +60.9 ps and hold +15.8 ps through the views, no DRC marker, and the level check on the block's passing run. A denser grid, which the flow now builds, reads 1.48% and passes the DRC, LVS, routing and grid checks in a run of those checks alone.
+     - SIGNOFF PASS, 28 checks: IR drop 0.36% on VDD and 0.16% on VSS against 1.0%, setup +37.0 ps and hold +14.5 ps through the views, no DRC marker, LVS, and the level check on the block's passing run.
    * - ``make liberty-check``
      - Every port's setup and hold within 0.0 ps of the block at SS and FF, with the early views read for min analysis.
    * - ``make clock-report``
-     - Insertion 326.4 ps at SS; skew 81.9 ps at SS against 80, and the handoff registers spread 12.3 ps at SS and 10.4 at TT against 10. The ECO of run r11 brings them to 62.5 ps and 9.7 ps, on a database without a sign-off run.
+     - Insertion 331.0 ps at SS, skew 64.4 ps, handoff register spread 8.3 ps at SS; every corner and mode within the limits.
    * - ``make handoff-sdc-check``
-     - Both modes' SDC match the block's own constraints within 0.04 ps at SS (2,634 and 2,606 figures of 735 ports).
+     - Both modes' SDC match the block's own constraints within 0.05 ps at SS (2,634 and 2,606 figures of 735 ports).
    * - ``make pair-flat-timing``
-     - Setup and hold met at SS and FF with the lower copy's clock 80 ps early and late; the least handoff hold is +40.7 ps at FF with that clock late.
+     - Setup and hold met at SS and FF with the lower copy's clock 80 ps early and late; the least handoff hold is +33.7 ps at FF with that clock late.
+   * - ``make utilization``
+     - 55.51% of the fixed core against 54% within a point, a miss; SLVT share 4.7%.
 
 Figures that rest on the SRAM macros are estimates. The kit models them at
 the typical corner only, so their timing carries a 10% derate at every
 corner, their power is what their Liberty files and the 3 mW a macro state,
 and their layout is an abstract with no contents in the GDS. The IR drop
 of the pair's grid takes each copy's power as one figure, the block's
-128.3 mW on the sustained workload. The column of four was simulated at
+128.3 mW on the sustained workload, spread over the segments of its M7
+supply pins. The column of four was simulated at
 RTL but never laid out, and no timing at TT has been compared between the
 views and the block.

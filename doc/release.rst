@@ -8,9 +8,19 @@ copies in a column. The block is **not signed off**: the items under
 `Open items`_ stand in ``signoff/pending`` with their figures and causes.
 
 The release run has not been made yet. The figures below are those of run
-r10 (``runs/r10_eco.rst``), the last run through both ``signoff`` runs.
-The flow has changed since in its ECO (run r11) and in the pair's grid, so
-the release run will differ from r10 in those.
+r12 (``runs/r12_signoff.rst``), the last run through both ``signoff`` runs,
+made by the flow of this commit on run r09's routed database, whose stages
+up to the route are unchanged since.
+
+A release takes two sittings of the machine. ``make signoff
+SIGNOFF_RUN=rel SIGNOFF_ARGS=--record`` from a clean checkout in an empty
+build folder takes about six hours on 15 cores (3.4 hours to the block's
+GDS, then the block's ``signoff`` run, about 1.5 hours at 12 jobs, and the
+pair's, about one hour); its ``runs/signoff.csv`` is then committed.
+``signoff`` refuses ``--release`` together with ``--record`` or ``--only``,
+and compares a release's figures with the record, so ``signoff run
+signoff/cpe.toml --release`` and ``signoff run signoff/cpe_pair.toml
+--release`` come after, on the same build, another two to three hours.
 
 Views
 =====
@@ -24,7 +34,7 @@ how to read them are in the integration guide (``doc/integration.rst``).
 file                    contents
 ======================= =====================================================
 ``cpe.gds``             layout, with the SRAM macros as empty cells
-``cpe.lef``             abstract
+``cpe.lef``             abstract, each M7 supply strap as 5.4 um segments
 ``cpe_ss.lib``          timing at SS for max analysis, and ``_tt``, ``_ff``
 ``cpe_ss_early.lib``    timing at SS for min analysis, and ``_tt``, ``_ff``
 ``cpe.v``               netlist of the routed block
@@ -37,28 +47,28 @@ file                    contents
 Nothing in the views is committed. Build them from the release commit with
 the machine's tools: OpenROAD, Yosys, OpenROAD-flow-scripts (synthesis),
 KLayout, Verilator, Icarus Verilog and ``signoff``. A whole ``make signoff``
-takes about five and a half hours on 15 cores.
+takes about six hours on 15 cores.
 
 Figures
 =======
 
 The release run has not been made, so this column stays empty. The
-figures of run r10 are the last that both ``signoff`` runs judged.
+figures of run r12 are the last that both ``signoff`` runs judged.
 
 =================================== =============================== ===========
-target                              run r10                         release run
+target                              run r12                         release run
 =================================== =============================== ===========
 ``signoff`` of ``cpe``              PASS, 28 checks
-``signoff`` of ``cpe_pair``         FAIL on IR drop alone
-setup at SS                         +15.9 ps
-hold at SS, TT and FF               +2.1, +3.0, +2.1 ps
-slew at SS                          no pin over, worst 311.2 ps
+``signoff`` of ``cpe_pair``         PASS, 28 checks
+setup at SS                         +9.9 ps
+hold at SS, TT and FF               +3.1, +3.5, +1.4 ps
+slew at SS                          no pin over, worst 299.9 ps
 IR drop, block                      1.27% (VSS), 1.11% (VDD)
-IR drop, pair grid                  2.77% (1.48% on the new grid)
+IR drop, pair grid                  0.36% (VDD), 0.16% (VSS)
 power on the workload, TT           128.3 mW
-clock skew at SS                    81.9 ps (limit 80)
-handoff register spread at SS       12.3 ps (limit 10)
-utilization of the core             55.41% (54 within 1)
+clock skew at SS, TT and FF         64.4, 63.2, 65.0 ps (limit 80)
+handoff register spread at SS       8.3 ps (limit 10)
+utilization of the core             55.51% (54 within 1)
 SLVT share                          4.7%
 Liberty views against the block     within 0.0 ps at SS and FF
 =================================== =============================== ===========

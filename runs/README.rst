@@ -20,6 +20,7 @@ r09  ECO, views, both signoff runs   signoff    -4.8    -0.06   +1.2    0       
 r10  budgets after SPEF, early view  signoff    +15.9   0       +2.1    0        0       23,663
 r11  clock sinks, handoff leaves     final      +14.9   0       +1.3    0        0
 r11b r11, 20 ps slew margin          final      +15.5   0       +0.0    0        0
+r12  long wires, segmented pins      signoff    +9.9    0       +1.4    0        0       23,715
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -30,7 +31,8 @@ hold before repair), r06 and r09 signoff's extraction (the flow's own extraction
 read +9.4 ps of setup there), and r07 the flow's final stage with its SPEF
 read, which equals signoff's. DRC counts the router's markers and the
 deck's (r06: 12 and 5). r08 stopped in the hold repair of global routing.
-r09's and r10's area is that of the routed cells without macros. r10 is
+r09's, r10's and r12's area is that of the routed cells without macros. r10 is
 r09's route taken again through the ECO, r11 and r11b r10's input through
 a changed ECO; r11 and r11b stop at the final stage, with the flow's own
-timing on its extraction.
+timing on its extraction. r12 is r09's route again through the ECO of
+commit ``c90d9a6``, with both ``signoff`` runs.
