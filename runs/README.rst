@@ -21,6 +21,7 @@ r10  budgets after SPEF, early view  signoff    +15.9   0       +2.1    0       
 r11  clock sinks, handoff leaves     final      +14.9   0       +1.3    0        0
 r11b r11, 20 ps slew margin          final      +15.5   0       +0.0    0        0
 r12  long wires, segmented pins      signoff    +9.9    0       +1.4    0        0       23,715
+r13  power recovery in the ECO       ECO        +4.4    0       +6.0    not run  not run
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -35,4 +36,5 @@ r09's, r10's and r12's area is that of the routed cells without macros. r10 is
 r09's route taken again through the ECO, r11 and r11b r10's input through
 a changed ECO; r11 and r11b stop at the final stage, with the flow's own
 timing on its extraction. r12 is r09's route again through the ECO of
-commit ``c90d9a6``, with both ``signoff`` runs.
+commit ``c90d9a6``, with both ``signoff`` runs; r13 stopped inside a
+changed copy of that ECO, on its global-route estimate.
