@@ -38,5 +38,5 @@ over, for 7 ps of setup slack and 31 more hold buffers. The platform keeps
 the fractional-drive cells (``*xp*``) out of use, so most logic already
 stands at its smallest allowed size. The idea was dropped and the flow is
 unchanged. The area over the limit is mostly the 2,223 hold delay cells
-(226.9 um2) and the ECO's 265 long-wire buffers (about 50 um2), which the
-block needs for hold and slew.
+(226.9 um2) and the ECO's 265 long-wire buffers (the buffers' area grew
+by 44 um2 from r11b to r12), which the block needs for hold and slew.
