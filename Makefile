@@ -281,13 +281,17 @@ BLOCK_CHECKS = clock-report pin-offsets utilization scan-sim reset-sim reset-sim
 VIEW_CHECKS = liberty-check handoff-sdc-check pair-flat-timing
 OWN_CHECKS = $(BLOCK_CHECKS) $(VIEW_CHECKS)
 SIGNOFF_RUN ?= not named
-# --record renews runs/signoff.csv from both runs, --release judges the
-# release bars (signoff takes the two in runs of their own)
+# --record renews runs/signoff.csv from both runs. signoff takes --release
+# only in a run of its own, which compares its figures with that record:
+# SIGNOFF_RELEASE=1 adds each level's release run, into build/release, once
+# that level's own run has ended (the block's beside the pair's run).
 SIGNOFF_ARGS ?=
+SIGNOFF_RELEASE ?=
 # Jobs of the block's run, beside the views and the checks, and of the
-# pair's, which runs alone
+# pair's, which runs alone unless the block's release run goes beside it
 SIGNOFF_BLOCK_JOBS ?= 12
-SIGNOFF_PAIR_JOBS ?= 14
+SIGNOFF_PAIR_JOBS ?= $(if $(SIGNOFF_RELEASE),7,14)
+SIGNOFF_RELEASE_JOBS ?= 8
 SIGNOFF_LOGS = $(PROJECT_ROOT)/build/logs
 
 signoff:
@@ -301,8 +305,20 @@ signoff:
 	for check in $(VIEW_CHECKS); do $(MAKE) $$check || { echo "FAIL: $$check"; status=1; }; done; \
 	wait $$block || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_cpe.log; \
+	release=""; \
+	if [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	  signoff run signoff/cpe.toml --release -j $(SIGNOFF_RELEASE_JOBS) --out build/release/cpe \
+	    > $(SIGNOFF_LOGS)/release_cpe.log 2>&1 & release=$$!; \
+	fi; \
 	signoff run signoff/cpe_pair.toml -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_pair.log 2>&1 || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_pair.log; \
+	if [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	  signoff run signoff/cpe_pair.toml --release -j $(SIGNOFF_PAIR_JOBS) --out build/release/cpe_pair \
+	    > $(SIGNOFF_LOGS)/release_pair.log 2>&1 || status=1; \
+	  tail -n 3 $(SIGNOFF_LOGS)/release_pair.log; \
+	  wait $$release || status=1; \
+	  tail -n 3 $(SIGNOFF_LOGS)/release_cpe.log; \
+	fi; \
 	exit $$status
 
 # The stand-alone constraints of the views against the block's own, at SS

@@ -12,15 +12,16 @@ r12 (``runs/r12_signoff.rst``), the last run through both ``signoff`` runs,
 made by the flow of this commit on run r09's routed database, whose stages
 up to the route are unchanged since.
 
-A release takes two sittings of the machine. ``make signoff
-SIGNOFF_RUN=rel SIGNOFF_ARGS=--record`` from a clean checkout in an empty
-build folder takes about six hours on 15 cores (3.4 hours to the block's
-GDS, then the block's ``signoff`` run, about 1.5 hours at 12 jobs, and the
-pair's, about one hour); its ``runs/signoff.csv`` is then committed.
-``signoff`` refuses ``--release`` together with ``--record`` or ``--only``,
-and compares a release's figures with the record, so ``signoff run
-signoff/cpe.toml --release`` and ``signoff run signoff/cpe_pair.toml
---release`` come after, on the same build, another two to three hours.
+A release is one ``make signoff SIGNOFF_RUN=rel SIGNOFF_ARGS=--record
+SIGNOFF_RELEASE=1`` from a clean checkout of the release commit in an empty
+build folder. It builds both levels, runs every own check and both
+``signoff`` runs with ``--record``, and then each level's ``signoff run
+--release`` into ``build/release``, since ``signoff`` takes ``--release``
+only in a run of its own and compares its figures with the record just
+written. From the times of run r12 it takes about six hours on 15 cores:
+3.4 hours to the block's GDS, 80 minutes for the block's ``signoff`` run
+at 12 jobs, then the block's release run beside the pair's two runs. The
+renewed ``runs/signoff.csv`` is committed after it.
 
 Views
 =====

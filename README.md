@@ -82,9 +82,8 @@ pair's IR drop. Both `signoff` runs pass, and both renewed their rows of
 - **No release run**: `make signoff` has not been run from a clean checkout
   of the flow of this commit; r12's stages up to the route are run r09's,
   made by one `make signoff` in an empty build folder with the flow of
-  commit `66a9c7a`, and unchanged since. A release needs about six hours for
-  `make signoff` and two to three more for the `--release` runs
-  (`doc/release.rst`).
+  commit `66a9c7a`, and unchanged since. A release, `make signoff` with
+  its record and release runs, needs about six hours (`doc/release.rst`).
 - Setup at SS fell from r10's +15.9 ps to +9.9 ps with this ECO (clock
   edits and long-wire buffers); the cause of those 6 ps was not traced.
 - The stages from placement to global routing still read the constraints
@@ -127,7 +126,9 @@ an empty HOME (commit `0849296`), beside a detailed route.
 `signoff` on each and the project's own checks (`SIGNOFF_RUN=r12` names
 the run in the views' manifest, and `SIGNOFF_ARGS=--record` reaches both
 `signoff` runs; `signoff` takes `--release` only in a run of its own, after
-the record). It takes about six hours on 15 cores. Once the block's GDS
+the record, and `SIGNOFF_RELEASE=1` adds each level's release run into
+`build/release` once that level's own run has ended). It takes about six
+hours on 15 cores. Once the block's GDS
 stands, its `signoff` run (12 jobs) goes on beside the views, the pair's
 layout and the checks that read only the block; the pair's `signoff` run
 (14 jobs) starts when the block's has ended, since its levels check reads
