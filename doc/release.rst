@@ -7,18 +7,19 @@ mode-ranking engine as an ASAP7 hard macro for 1.0 GHz at SS, for four
 copies in a column. The block is **not signed off**: the items under
 `Open items`_ stand in ``signoff/pending`` with their figures and causes.
 
-The release run has not been made yet. The figures below are those of run
-r12 (``runs/r12_signoff.rst``), the last run through both ``signoff`` runs,
-made by the flow of this commit on run r09's routed database, whose stages
-up to the route are unchanged since.
+Release 1.0 is the commit tagged ``v1.0``. Its release run, run r14, is
+``make signoff SIGNOFF_RUN=r14 SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``
+from a clean checkout of that commit in an empty build folder. Until its
+figures are recorded here, the figures below are those of run r12
+(``runs/r12_signoff.rst``), the last run through both ``signoff`` runs,
+made by the flow of the release commit on run r09's routed database, whose
+stages up to the route are unchanged since.
 
-A release is one ``make signoff SIGNOFF_RUN=rel SIGNOFF_ARGS=--record
-SIGNOFF_RELEASE=1`` from a clean checkout of the release commit in an empty
-build folder. It builds both levels, runs every own check and both
-``signoff`` runs with ``--record``, and then each level's ``signoff run
---release`` into ``build/release``, since ``signoff`` takes ``--release``
-only in a run of its own and compares its figures with the record just
-written. From the times of run r12 it takes about six hours on 15 cores:
+The release run's ``make signoff`` builds both levels, runs every own
+check and both ``signoff`` runs with ``--record``, and then each level's
+``signoff run --release`` into ``build/release``, since ``signoff`` takes
+``--release`` only in a run of its own and compares its figures with the
+record just written. From the times of run r12 it takes about six hours on 15 cores:
 3.4 hours to the block's GDS, 80 minutes for the block's ``signoff`` run
 at 12 jobs, then the block's release run beside the pair's two runs. The
 renewed ``runs/signoff.csv`` is committed after it.

@@ -26,7 +26,8 @@ with three changes since, each with its reason (`doc/plan.rst`, RTL
 freeze). Run r12 took run r09's routed database, whose stages up to the
 route are those of the flow of this commit, through the ECO, final stage,
 views, pair and both `signoff` runs; it was not a `make signoff` from an
-empty build folder. Release 1.0 (`doc/release.rst`) has not been cut yet.
+empty build folder. Release 1.0 is the commit tagged `v1.0`
+(`doc/release.rst`); its release run, r14, has not been recorded yet.
 
 ## Targets and results
 
