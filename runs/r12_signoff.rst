@@ -105,10 +105,13 @@ pair IR, VDD and VSS            2.77%, 2.61%       n/a                0.36%, 0.1
 The worst setup path at SS runs from ``u_core.u_sequencer.triple[2]`` to
 ``u_core.u_reference.iss_dy[24]`` (+9.9 ps), then from ``m_pred_tready`` to
 the egress registers (+10.6 ps); the flow's final stage read +9.9 ps on its
-own extraction. Setup is 6 ps below r10's; its cause was not traced (r11,
-with the clock edits and without the long-wire buffers, read +14.9 ps at
-its final stage, r10 +19.5 ps there). The final stage of r11b timed SS and
-FF only. The worst slew at SS is 299.9 ps, on a load of a scan flop's
+own extraction. Setup is 6 ps below r10's. The worst path had +43.4 ps in
+r11b: on r12's final database and SPEF at SS, one of the ECO's long-wire
+buffers (``wire33689``, ``BUFx12f`` LVT) stands on the net from
+``load_slew22394`` to ``fanout22370``, which took 44.8 ps there in r11b and
+takes 25.0 plus 61.4 ps in r12, 38 ps more at that point. The ECO's setup
+repair, which works to a 10 ps margin, then stopped at +9.9 ps. The final
+stage of r11b timed SS and FF only. The worst slew at SS is 299.9 ps, on a load of a scan flop's
 98.6 um net.
 
 Sign-off

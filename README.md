@@ -85,8 +85,9 @@ pair's IR drop. Both `signoff` runs pass, and both renewed their rows of
   made by one `make signoff` in an empty build folder with the flow of
   commit `66a9c7a`, and unchanged since. A release, `make signoff` with
   its record and release runs, needs about six hours (`doc/release.rst`).
-- Setup at SS fell from r10's +15.9 ps to +9.9 ps with this ECO (clock
-  edits and long-wire buffers); the cause of those 6 ps was not traced.
+- Setup at SS fell from r10's +15.9 ps to +9.9 ps: a long-wire buffer of
+  the ECO, placed early on a long net, added 38 ps to a path that had
+  +43.4 ps in r11b, and the ECO's setup repair stops at its 10 ps margin.
 - The stages from placement to global routing still read the constraints
   before their wire estimate, so their port budgets count from a register
   up to 17 ps off the mean. Their 60 ps setup margin covers it, and the
