@@ -77,8 +77,8 @@ pair's IR drop. Both `signoff` runs pass, and both renewed their rows of
 - **Utilization** of the fixed core is 55.51% against 54% within a point
   (`signoff/pending`). 2,223 hold delay cells (226.9 um2, 0.43% of the
   core), placed at global routing and in the ECO (1,266 of them on paths
-  into scan inputs, which the chains' stitching by location leaves between
-  flops on different clock leaves), and the ECO's 265
+  into scan inputs; of the scan connections behind hold cells, 1,405 of
+  1,853 join flops on different clock leaf nets), and the ECO's 265
   long-wire buffers come on top of the 53.96% of placement. Power and
   area recovery in the ECO (run r13, `runs/r13_recover_power.rst`) gave
   back 0.1% of the cell area for 7 ps of setup slack, and was dropped.
