@@ -11,8 +11,10 @@ north and south handoff pins, which connect by abutment. The ports,
 registers and stream formats are in the interface specification. This
 guide gives what the top level must provide around the copies.
 
-Figures that come from a layout name the run that made them. The views
-that exist now are those of run r12, at the outline below.
+Figures that come from a layout name the run that made them. The views of
+release 1.0 (commit ``83fc3f8``) are those of its release run, run r14,
+at the outline below; r14 repeats run r12's database to the last digit,
+so the figures below that name r12 are r14's too.
 
 Views
 =====
@@ -396,7 +398,9 @@ What was run
 
 The design is not signed off: the utilization of the routed block misses
 the project's own check (55.51% against 54% within a point). These results
-are from run r12 and from the checks run on its databases.
+are from run r14, the release run, and from the checks run on its
+databases; they equal run r12's. Both ``signoff run --release`` runs of
+r14 passed (29 checks each).
 
 .. list-table::
    :header-rows: 1

@@ -7,22 +7,22 @@ mode-ranking engine as an ASAP7 hard macro for 1.0 GHz at SS, for four
 copies in a column. The block is **not signed off**: the items under
 `Open items`_ stand in ``signoff/pending`` with their figures and causes.
 
-Release 1.0 is the commit tagged ``v1.0``. Its release run, run r14, is
+Release 1.0 is commit ``83fc3f8``. Its release run, run r14
+(``runs/r14_release.rst``), was
 ``make signoff SIGNOFF_RUN=r14 SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``
-from a clean checkout of that commit in an empty build folder. Until its
-figures are recorded here, the figures below are those of run r12
-(``runs/r12_signoff.rst``), the last run through both ``signoff`` runs,
-made by the flow of the release commit on run r09's routed database, whose
-stages up to the route are unchanged since.
+from a clean clone of that commit in an empty build folder, started at
+13:25 UTC on 15 cores. The commits after it change only records and
+documents.
 
 The release run's ``make signoff`` builds both levels, runs every own
 check and both ``signoff`` runs with ``--record``, and then each level's
 ``signoff run --release`` into ``build/release``, since ``signoff`` takes
 ``--release`` only in a run of its own and compares its figures with the
-record just written. From the times of run r12 it takes about six hours on 15 cores:
-3.4 hours to the block's GDS, 80 minutes for the block's ``signoff`` run
-at 12 jobs, then the block's release run beside the pair's two runs. The
-renewed ``runs/signoff.csv`` is committed after it.
+record just written. In run r14 it took 6.4 hours: 3.3 hours to
+the block's GDS, 90 minutes for the block's ``signoff`` run at 12 jobs,
+then the block's release run beside the pair's two runs. Both records
+wrote ``runs/signoff.csv`` again with no difference from the file
+committed after run r12.
 
 Views
 =====
@@ -49,19 +49,21 @@ file                    contents
 Nothing in the views is committed. Build them from the release commit with
 the machine's tools: OpenROAD, Yosys, OpenROAD-flow-scripts (synthesis),
 KLayout, Verilator, Icarus Verilog and ``signoff``. A whole ``make signoff``
-takes about six hours on 15 cores.
+took 6.4 hours on 15 cores in run r14.
 
 Figures
 =======
 
-The release run has not been made, so this column stays empty. The
-figures of run r12 are the last that both ``signoff`` runs judged.
+The figures of run r14, the release run. Its final database gives run
+r12's figures to the last digit (``runs/r12_signoff.rst``).
 
-=================================== =============================== ===========
-target                              run r12                         release run
-=================================== =============================== ===========
+=================================== ===============================
+target                              release run r14
+=================================== ===============================
 ``signoff`` of ``cpe``              PASS, 28 checks
 ``signoff`` of ``cpe_pair``         PASS, 28 checks
+``signoff --release``, ``cpe``      PASS, 29 checks
+``signoff --release``, ``cpe_pair`` PASS, 29 checks
 setup at SS                         +9.9 ps
 hold at SS, TT and FF               +3.1, +3.5, +1.4 ps
 slew at SS                          no pin over, worst 299.9 ps
@@ -70,16 +72,32 @@ IR drop, pair grid                  0.36% (VDD), 0.16% (VSS)
 power on the workload, TT           128.3 mW
 clock skew at SS, TT and FF         64.4, 63.2, 65.0 ps (limit 80)
 handoff register spread at SS       8.3 ps (limit 10)
-utilization of the core             55.51% (54 within 1)
+utilization of the core             55.51% (54 within 1), a miss
 SLVT share                          4.7%
 Liberty views against the block     within 0.0 ps at SS and FF
-=================================== =============================== ===========
+pin offsets                         all 66 pairs on M5 at equal x
+=================================== ===============================
 
 Open items
 ==========
 
-Each row of ``signoff/pending`` is open in this release. Their figures
-and causes are given there and in the README.
+One row of ``signoff/pending`` is open in this release, ``utilization``:
+the routed block fills 55.51% of the fixed core (cells, taps and macros)
+against 54% within a point. Placement gives 53.96%, the repairs of
+global routing 55.20% and the ECO 55.51%, with 2,223 hold delay cells and
+265 long-wire buffers. Four attempts missed, each with its run record:
+r13 (power recovery in the ECO), r15 (the fractional-drive cells freed
+for that recovery), r16 (scan chains ordered by clock leaf) and r17 (a
+scan enable tree within the fanout limit). The row in the release commit
+names r13; the rows after it name all four.
+
+The release bars of ``signoff run --release`` passed at both levels
+(``SIGNOFF PASS cpe: 29 passed`` and ``SIGNOFF PASS cpe_pair: 29
+passed``, the record check comparing 17 and 15 figures with
+``runs/signoff.csv``): ``signoff`` judges its own checks alone, and the
+utilization row is the project's own. The release run's ``make signoff``
+itself ended with exit status 2, on the utilization check alone, so the
+block is not signed off.
 
 Known limitations
 =================

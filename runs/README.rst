@@ -22,6 +22,7 @@ r11  clock sinks, handoff leaves     final      +14.9   0       +1.3    0       
 r11b r11, 20 ps slew margin          final      +15.5   0       +0.0    0        0
 r12  long wires, segmented pins      signoff    +9.9    0       +1.4    0        0       23,715
 r13  power recovery in the ECO       ECO        +4.4    0       +6.0    not run  not run
+r14  release run of commit 83fc3f8   signoff    +9.9    0       +1.4    0        0       23,715
 r15  xp cells in the ECO recovery    ECO        +4.4    0       +1.8    not run  not run 23,968
 r16  scan chains by clock leaf       global rt. +0.9    0       -2.1    0        not run 23,741
 r17  scan enable tree, fanout 16     global rt. +17.2   0       -1.5    0        not run 23,685
@@ -41,7 +42,9 @@ a changed ECO; r11 and r11b stop at the final stage, with the flow's own
 timing on its extraction. r12 is r09's route again through the ECO of
 commit ``c90d9a6``, with both ``signoff`` runs; r13 stopped inside a
 changed copy of that ECO, on its global-route estimate.
-r15 took run r14's filled route through a changed ECO and stopped before its
-route; r16 and r17 took run r14's clock tree and power grid databases
-through changed stages to global routing. Their area is that of the cells
+r14 is the release run, one ``make signoff`` from an empty build folder,
+whose figures equal r12's. r15 took run r14's filled route through a
+changed ECO and stopped before its route; r16 and r17 took run r14's
+clock tree and power grid databases through changed stages to global
+routing. Their area is that of the cells
 and taps, as the census in their records gives it.

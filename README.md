@@ -10,83 +10,89 @@ models and three fused predictions) by Hadamard SATD plus lambda times
 rate, and returns the best four of every block with the winning prediction.
 It holds eight SRAM macros and about 160,000 placed cells.
 
-<img src="runs/r12_cpe_final.png" width="300" alt="routed cpe, run r12">
+<img src="runs/r14_cpe_final.png" width="300" alt="routed cpe, run r14">
 
-The routed block of run r12 at the fixed outline without its fillers
+The routed block of run r14 at the fixed outline without its fillers
 (HIST and LINE macros on the north edge, CTX and SRC on the south edge,
 clock buffers cyan, SLVT red).
 
-Both `signoff` runs of run r12 give **SIGNOFF PASS**: the block (28
-checks) and the pair of two abutted copies (28 checks). The design is
+Release 1.0 is commit `83fc3f8` (`doc/release.rst`). Its release run, run
+r14 (`runs/r14_release.rst`), was one `make signoff` from a clean clone of
+that commit in an empty build folder: both `signoff` runs with `--record`
+give **SIGNOFF PASS**, the block (28 checks) and the pair of two abutted
+copies (28 checks), and each level's `signoff run --release`
+then gave **SIGNOFF PASS** too (29 checks each, the record check
+comparing every recorded figure with `runs/signoff.csv`). The design is
 still **not signed off**, because one of the project's own checks misses:
 the routed block fills 55.51% of the fixed core against 54% within a
-point, and that row stands in `signoff/pending`. Every other own check
-passes on r12's final database. The RTL of commit `f0ca5a9` is frozen,
-with three changes since, each with its reason (`doc/plan.rst`, RTL
-freeze). Run r12 took run r09's routed database, whose stages up to the
-route are those of the flow of this commit, through the ECO, final stage,
-views, pair and both `signoff` runs; it was not a `make signoff` from an
-empty build folder. Release 1.0 is the commit tagged `v1.0`
-(`doc/release.rst`); its release run, r14, has not been recorded yet.
+point, and that row stands in `signoff/pending` after four attempts, each
+with its run record (r13, r15, r16, r17). Every other own check passes on
+r14's final database. The RTL of commit `f0ca5a9` is frozen, with three
+changes since, each with its reason (`doc/plan.rst`, RTL freeze). The
+commits after `83fc3f8` change only records and documents.
 
 ## Targets and results
 
-Figures come from run r12 (`runs/r12_signoff.rst`): its ECO, final stage,
-views, pair and both `signoff` runs ran the flow of commits `c90d9a6` to
-`0849296` on the database that run r09 (`runs/r09_eco.rst`) had routed with
-the flow of commits `66a9c7a` to `282aec3`, whose stages up to the route
-are unchanged since. Bench, coverage and mutant figures hold for the RTL
-of this commit (CI and r12).
+Figures come from run r14 (`runs/r14_release.rst`), the release run of
+commit `83fc3f8`, made from synthesis to both `signoff` runs in one
+`make signoff`; its final database gives run r12's figures to the last
+digit. Bench, coverage and mutant figures hold for the RTL of this commit
+(CI and r14).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +9.9 ps in `func` (`u_core.u_sequencer` to `u_core.u_reference`), +451.2 ps in `shift`; r10: +15.9 ps | r12 signoff slack |
-| hold | met at SS, TT and FF | +3.1 ps at SS, +3.5 at TT, +1.4 at FF, in both modes | r12 signoff slack |
-| slew, capacitance | 320 ps, Liberty's | no pin over at any corner (worst 299.9 ps at SS); r11b: 6 pins over | r12 signoff electrical |
+| setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +9.9 ps in `func` (`u_core.u_sequencer` to `u_core.u_reference`), +451.2 ps in `shift`; r10: +15.9 ps | r14 signoff slack |
+| hold | met at SS, TT and FF | +3.1 ps at SS, +3.5 at TT, +1.4 at FF, in both modes | r14 signoff slack |
+| slew, capacitance | 320 ps, Liberty's | no pin over at any corner (worst 299.9 ps at SS); r11b: 6 pins over | r14 signoff electrical |
 | throughput | one pass every 64 cycles | 64 | bench `workload` |
 | latency, last source beat to last record | at most 84 cycles | 83 | bench `workload`, `latency_jit` |
-| bit-exact function | against the C model | 16 bench items at RTL and 24 gate-level items on the routed netlist pass | r12 signoff bench, gatesim |
+| bit-exact function | against the C model | 16 bench items at RTL and 24 gate-level items on the routed netlist pass | r14 signoff bench, gatesim |
 | column of four | no copy stalls, 308 cycles a region | 308.0 for every copy, 110,592 records matched | `make column-sim` |
-| coverage | 90% lines and branches | 99.7% lines, 98.9% branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20; the pair's bench 30 of 30 and 19 of 20 (seed 7: 29 and 18) | signoff mutants |
-| cells | ceiling 290,000 | 154,034 synthesized (sign-off's count), 160,365 routed (23,715 um2 without macros) | r12 |
-| utilization | 54% of the fixed core | 55.51% routed (53.96% placed), a miss of the own check's one-point window | r12 `make utilization` |
+| coverage | 90% lines and branches | 100% of 1,541 lines, 99.5% of 633 branches | r14 signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (r14); the pair's bench 30 of 30 and 19 of 20 (seed 7: 29 and 18) | signoff mutants |
+| cells | ceiling 290,000 | 154,034 synthesized (sign-off's count), 160,365 routed (23,715 um2 without macros) | r14 |
+| utilization | 54% of the fixed core | 55.51% routed (53.96% placed), a miss of the own check's one-point window | r14 `make utilization` |
 | outline | die 55,070 to 55,085 um2 | die 205.632 x 267.84 um (55,076 um2), core 201.312 x 263.52 um | `flow/settings.mk`, floorplan check |
-| SLVT share | at most 25% | 4.7% | r12 `make utilization` |
-| power | on the sustained workload | 128.3 mW at TT (an estimate for the SRAM macros) | r12 signoff power |
-| scan | 16 chains | 15 `clk` chains of 1,606 to 1,607 flops and 1 `hclk` chain of 180, all shift with their length and parity | r12 `make scan-sim` |
-| clock insertion, skew | at most 350 ps and 80 ps | insertion 331.0 ps at SS, 269.8 at TT, 241.2 at FF; skew 64.4, 63.2 and 65.0 ps; r10: 81.9 ps at SS | r12 `make clock-report` |
-| handoff register spread | 10 ps at every corner | 8.3 ps at SS, 6.2 at TT, 4.6 at FF; r10: 12.3 at SS | r12 `make clock-report` |
-| port registers' clock | within 50 ps of the mean | 39.3 ps at SS; r10: 46.4 ps | r12 signoff clocks |
-| handoff pins | equal offsets and layers north and south | all 66 pairs on M5 at equal x | r12 `make pin-offsets` |
-| static IR | 2.0% in the block | 1.27% on VSS, 1.11% on VDD | r12 signoff ir |
-| DRC, LVS | clean | no deck or router marker, LVS passes | r12 signoff drc, routing, lvs |
-| equivalence, crossings | pass | pass | r12 signoff equiv, crossings |
-| Liberty views | within 5 ps of the block's timing at SS and FF | every port's setup and hold within 0.0 ps at SS and FF, with the early views for min analysis | r12 `make liberty-check` |
-| stand-alone SDC | equal to the block's own | both modes within 0.05 ps on 2,634 and 2,606 figures | r12 `make handoff-sdc-check` |
-| pair, flat | setup and hold with the lower copy's clock 80 ps early and late | met at SS and FF (setup +9.9 ps, hold +1.4 ps); handoff hold +33.7 ps at FF with the lower clock 80 ps late | r12 `make pair-flat-timing` |
-| reset | no control output unknown after reset | all 11 known on the RTL and on the routed netlist | r12 `make reset-sim`, `reset-sim-netlist` |
-| pair | signed off | SIGNOFF PASS, 28 checks: IR 0.36% on VDD and 0.16% on VSS against 1.0% with segmented supply pins, setup +37.0 ps and hold +14.5 ps through the views, the level check on the block's PASS; r10: FAIL on IR (2.77%) | r12 signoff of `cpe_pair` |
+| SLVT share | at most 25% | 4.7% | r14 `make utilization` |
+| power | on the sustained workload | 128.3 mW at TT (an estimate for the SRAM macros) | r14 signoff power |
+| scan | 16 chains | 15 `clk` chains of 1,606 to 1,607 flops and 1 `hclk` chain of 180, all shift with their length and parity | r14 `make scan-sim` |
+| clock insertion, skew | at most 350 ps and 80 ps | insertion 331.0 ps at SS, 269.8 at TT, 241.2 at FF; skew 64.4, 63.2 and 65.0 ps; r10: 81.9 ps at SS | r14 `make clock-report` |
+| handoff register spread | 10 ps at every corner | 8.3 ps at SS, 6.2 at TT, 4.6 at FF; r10: 12.3 at SS | r14 `make clock-report` |
+| port registers' clock | within 50 ps of the mean | 39.3 ps at SS; r10: 46.4 ps | r14 signoff clocks |
+| handoff pins | equal offsets and layers north and south | all 66 pairs on M5 at equal x | r14 `make pin-offsets` |
+| static IR | 2.0% in the block | 1.27% on VSS, 1.11% on VDD | r14 signoff ir |
+| DRC, LVS | clean | no deck or router marker, LVS passes | r14 signoff drc, routing, lvs |
+| equivalence, crossings | pass | pass | r14 signoff equiv, crossings |
+| Liberty views | within 5 ps of the block's timing at SS and FF | every port's setup and hold within 0.0 ps at SS and FF, with the early views for min analysis | r14 `make liberty-check` |
+| stand-alone SDC | equal to the block's own | both modes within 0.05 ps on 2,634 and 2,606 figures | r14 `make handoff-sdc-check` |
+| pair, flat | setup and hold with the lower copy's clock 80 ps early and late | met at SS and FF (setup +9.9 ps, hold +1.4 ps); handoff hold +33.7 ps at FF with the lower clock 80 ps late | r14 `make pair-flat-timing` |
+| reset | no control output unknown after reset | all 11 known on the RTL and on the routed netlist | r14 `make reset-sim`, `reset-sim-netlist` |
+| pair | signed off | SIGNOFF PASS, 28 checks: IR 0.36% on VDD and 0.16% on VSS against 1.0% with segmented supply pins, setup +37.0 ps and hold +14.5 ps through the views, the level check on the block's PASS; r10: FAIL on IR (2.77%) | r14 signoff of `cpe_pair` |
 
 ## What is open
 
 Run r12 closed slew after the ECO's route, the clock report and the
-pair's IR drop. Both `signoff` runs pass, and both renewed their rows of
-`runs/signoff.csv`. These remain:
+pair's IR drop, and run r14, the release run, repeated it from an empty
+build folder. Both `signoff` runs pass, and both wrote their rows of
+`runs/signoff.csv` again. These remain:
 
 - **Utilization** of the fixed core is 55.51% against 54% within a point
-  (`signoff/pending`). 2,223 hold delay cells (226.9 um2, 0.43% of the
-  core), placed at global routing and in the ECO (1,266 of them on paths
-  into scan inputs; of the scan connections behind hold cells, 1,405 of
-  1,853 join flops on different clock leaf nets), and the ECO's 265
-  long-wire buffers come on top of the 53.96% of placement. Power and
-  area recovery in the ECO (run r13, `runs/r13_recover_power.rst`) gave
-  back 0.1% of the cell area for 7 ps of setup slack, and was dropped.
-- **No release run**: `make signoff` has not been run from a clean checkout
-  of the flow of this commit; r12's stages up to the route are run r09's,
-  made by one `make signoff` in an empty build folder with the flow of
-  commit `66a9c7a`, and unchanged since. A release, `make signoff` with
-  its record and release runs, needs about six hours (`doc/release.rst`).
+  (`signoff/pending`). Placement gives 53.96%; the repairs of global
+  routing bring 55.20%, 1,915 of their buffers splitting the scan enable
+  tree's 32-flop leaves against the fanout limit of 16; the ECO brings
+  55.51% with 2,223 hold delay cells in all (1,266 of them on paths into
+  scan inputs) and 265 long-wire buffers. Four attempts missed, each with
+  its record and its change kept as a patch: power recovery in the ECO
+  (r13, 0.1% of the cell area back), the fractional-drive cells freed for
+  that recovery (r15, 20 um2 more once the slew and hold repairs it
+  called for were done), scan chains ordered by clock leaf after the tree
+  (r16, 0.09 points less at global routing) and a scan enable tree within
+  the fanout limit (r17, 0.19 points less at global routing). r16 and r17
+  together, through the ECO, were not run.
+- **`make signoff` ends with an error** (exit status 2 in run r14) on the
+  utilization check alone. `signoff run --release` passed at both levels,
+  since `signoff` judges only its own checks, and the utilization row of
+  `signoff/pending` is the project's own.
 - Setup at SS fell from r10's +15.9 ps to +9.9 ps: a long-wire buffer of
   the ECO, placed early on a long net, added 38 ps to a path that had
   +43.4 ps in r11b, and the ECO's setup repair stops at its 10 ps margin.
@@ -123,17 +129,18 @@ pair's netlist, the flow of `cpe` through global placement with its own
 checks, the floorplan, scan and pin-offset checks (each also on a bad
 input), `signoff run --early` on the placed database, the reset
 simulation of the RTL with the bad inputs of both its modes, and the test
-of the abstract's strap segments. It took 21 minutes in a clean clone with
-an empty HOME (commit `0849296`), beside a detailed route.
+of the abstract's strap segments. It took 22 minutes in a clean clone with
+an empty HOME, beside run r14's release runs (commit `665799d` with a
+draft of this commit's documents).
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
-`signoff` on each and the project's own checks (`SIGNOFF_RUN=r12` names
+`signoff` on each and the project's own checks (`SIGNOFF_RUN=r14` names
 the run in the views' manifest, and `SIGNOFF_ARGS=--record` reaches both
 `signoff` runs; `signoff` takes `--release` only in a run of its own, after
 the record, and `SIGNOFF_RELEASE=1` adds each level's release run into
-`build/release` once that level's own run has ended). It takes about six
-hours on 15 cores. Once the block's GDS
-stands, its `signoff` run (12 jobs) goes on beside the views, the pair's
+`build/release` once that level's own run has ended). With the release
+runs it took 6.4 hours on 15 cores in run r14, 4.9 of them to the
+end of the block's `signoff` run. Once the block's GDS stands, its `signoff` run (12 jobs) goes on beside the views, the pair's
 layout and the checks that read only the block; the pair's `signoff` run
 (14 jobs) starts when the block's has ended, since its levels check reads
 the block's report. Logs are in `build/logs`. Its parts:
