@@ -20,7 +20,7 @@ LOAD = flow/load.tcl flow/settings.mk
 
 all: place
 
-.PHONY: all synth floorplan scan gpl place cts repair grt route fill eco final gds views view-files liberty-check pin-offsets utilization signoff clock-report handoff-sdc-check tcl check-floorplan test-floorplan-check ci-place pictures \
+.PHONY: all synth floorplan scan gpl place cts repair grt route fill eco final gds views view-files liberty-check pin-offsets utilization signoff clock-report handoff-sdc-check tcl digest check-floorplan test-floorplan-check ci-place pictures \
   clean-layout clean
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -324,6 +324,17 @@ signoff:
 # The stand-alone constraints of the views against the block's own, at SS
 handoff-sdc-check:
 	HANDOFF_VIEWS=$(VIEWS_DIR) tests/handoff_sdc_check.sh
+
+# Section hashes of each stage database and the scan chains, so that two
+# builds show the first stage where they part
+digest:
+	ls $(BUILD_DIR)/[2-6]_*.odb > /dev/null
+	echo "1_synth.v, source attributes left out: $$(grep -v '^ *(\* src' $(BUILD_DIR)/1_synth.v | sha256sum | cut -c1-16)"
+	echo "scan_chains.txt: $$(sha256sum < $(BUILD_DIR)/scan_chains.txt | cut -c1-16)"
+	for db in $$(ls $(BUILD_DIR)/[2-6]_*.odb | sort -V); do \
+	  echo "$$(basename $$db)"; \
+	  DIGEST_DB=$$db DIGEST_WORK=$(BUILD_DIR)/digest $(OPENROAD) scripts/db_digest.tcl 2>&1 | grep '^digest' || exit 1; \
+	done
 
 # Run a Tcl script in OpenROAD with the flow's settings: make tcl SCRIPT=...
 tcl:

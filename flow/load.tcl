@@ -127,7 +127,14 @@ proc handoff_registers { } {
       stage_fail "the $direction trace from the handoff ports did not end in 40 levels"
     }
   }
-  return [lsort -unique $found]
+  # Sort by name, since an object's own string holds its address, which
+  # changes from run to run: sorted so, the tree builder's ties fell in
+  # another order on another run (run r18)
+  set by_name [dict create]
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]
 }
 
 # Buffers in front of each D pin that still misses hold at the fast corner
