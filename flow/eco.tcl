@@ -35,10 +35,19 @@ if { $guided == 0 } {
   stage_fail "the routed database has no global routes to keep"
 }
 puts "$guided nets keep their global routes"
+
+# Set the incremental router's grid
+# The router takes the kept nets' detailed wires as blockages and then
+# withholds the layer adjustment's share of the tracks that they leave. At
+# GRT_ADJUSTMENT that kept back 30% of the free M2 tracks of run r14's
+# route (0.70 million gcell tracks left of 1.00 million) on top of wires
+# that already hold the detailed router's own overhead, which the main
+# route's reserve stands for. ECO_GRT_ADJUSTMENT gives the changed nets the
+# tracks that are free.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(GRT_ADJUSTMENT)
+  $::env(ECO_GRT_ADJUSTMENT)
 if { [catch { global_route -start_incremental } error] } {
   stage_fail "incremental global routing: $error"
 }
@@ -73,6 +82,7 @@ proc is_clock_buffer { inst } {
   return [string match clkbuf_* [$inst getName]]
 }
 set moved_sinks 0
+set moved_sink_names {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -121,6 +131,7 @@ foreach net [$block getNets] {
     puts [format "moved %s from %s to %s, %.1f um from %s" [$inst getName] [$net getName] \
       [$leaf_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
     incr moved_sinks
+    lappend moved_sink_names [$inst getName]
   }
 }
 puts "$moved_sinks registers moved off inner tree nets"
@@ -270,14 +281,129 @@ foreach name [dict keys $before] {
 }
 puts "ECO cells: $counts, clock sinks moved: $moved_sinks"
 
-# Route the changed nets globally, then remove every signal wire, so that
-# the next stage routes the whole block in detail along the guides. An
-# incremental detailed route in a new session broke the connectivity of
-# untouched nets and crashed (run r07).
-if { [catch { global_route -end_incremental \
-    -congestion_report_file $reports/6_2_eco_congestion.rpt {*}$::env(GRT_ARGS) } error] } {
-  stage_fail "incremental global routing: $error"
+# Name what lies in each congested gcell of a router report: the ECO's new
+# or resized cells, the moved clock sinks, macros and clock nets
+proc explain_congestion { report changed sinks } {
+  if { ![file exists $report] } {
+    puts "congestion: the router wrote no report"
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  set gcells 0
+  set layers [dict create]
+  set with_new 0
+  set with_sink 0
+  set with_macro 0
+  set with_clock 0
+  set nets {}
+  set handle [open $report]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {srcs:(.*)$} $line -> sources] } {
+      set nets [regsub -all {net:} $sources ""]
+      continue
+    }
+    if { ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> x0 y0 x1 y1 layer] } {
+      continue
+    }
+    incr gcells
+    dict incr layers $layer
+    set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    set new {}
+    foreach inst [dict values $changed] {
+      lassign [$inst getLocation] x y
+      if { $x >= [lindex $box 0] && $x < [lindex $box 2] && $y >= [lindex $box 1] && $y < [lindex $box 3] } {
+        lappend new [$inst getName]
+      }
+    }
+    set sink_here {}
+    foreach name $sinks {
+      lassign [[$block findInst $name] getLocation] x y
+      if { $x >= [lindex $box 0] && $x < [lindex $box 2] && $y >= [lindex $box 1] && $y < [lindex $box 3] } {
+        lappend sink_here $name
+      }
+    }
+    set macro_here {}
+    foreach inst $macros {
+      set bbox [$inst getBBox]
+      if { [$bbox xMin] < [lindex $box 2] && [$bbox xMax] > [lindex $box 0] &&
+           [$bbox yMin] < [lindex $box 3] && [$bbox yMax] > [lindex $box 1] } {
+        lappend macro_here [$inst getName]
+      }
+    }
+    set clock_nets {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+        lappend clock_nets $name
+      }
+    }
+    incr with_new [expr {[llength $new] > 0}]
+    incr with_sink [expr {[llength $sink_here] > 0}]
+    incr with_macro [expr {[llength $macro_here] > 0}]
+    incr with_clock [expr {[llength $clock_nets] > 0}]
+    if { $gcells <= 20 } {
+      puts [format "congestion: %s (%.2f %.2f)-(%.2f %.2f), %d nets, new cells %s, moved sinks %s, macros %s, clock nets %s" \
+        $layer $x0 $y0 $x1 $y1 [llength $nets] [llength $new] [llength $sink_here] [llength $macro_here] \
+        [llength $clock_nets]]
+      puts "  nets: [lrange $nets 0 7]"
+    }
+  }
+  close $handle
+  if { $gcells == 0 } {
+    puts "congestion: no gcell could be read from $report"
+    return
+  }
+  set by_layer {}
+  foreach layer [lsort [dict keys $layers]] {
+    lappend by_layer "$layer [dict get $layers $layer]"
+  }
+  puts "congestion: $gcells gcells ([join $by_layer {, }]); $with_new hold new or resized cells,\
+    $with_sink a moved clock sink, $with_macro a macro, $with_clock a clock net"
 }
+
+# Route the changed nets
+# The router rips up and reroutes the changed nets of congested gcells
+# before it gives up. Should congestion remain, the stage names what lies in
+# those gcells and routes every signal net again with the main route's
+# settings, since the next stage routes every net in detail anyway. New
+# guides cost timing that the repairs did not see: with the incremental
+# route's failure forced on run r14's route, setup at SS read -8.5 ps on the
+# new global routes where the kept guides read +8.1 ps (run r18).
+file delete -force $reports/6_2_eco_congestion.rpt $reports/6_2_eco_congestion_all.rpt
+if { [catch { global_route -end_incremental -verbose \
+    -congestion_report_file $reports/6_2_eco_congestion.rpt {*}$::env(GRT_ARGS) } error] } {
+  puts "incremental global routing left congestion: $error"
+  explain_congestion $reports/6_2_eco_congestion.rpt $changed $moved_sink_names
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(GRT_ADJUSTMENT)
+  if { [catch { global_route -verbose -congestion_report_file $reports/6_2_eco_congestion_all.rpt \
+      {*}$::env(GRT_ARGS) } error] } {
+    explain_congestion $reports/6_2_eco_congestion_all.rpt $changed $moved_sink_names
+    stage_fail "global routing of every net: $error"
+  }
+  puts "WARNING: routed every signal net again after the incremental route's congestion\
+    ($rerouted nets had wires); the repairs saw the kept guides"
+}
+
+# Remove every signal wire, so that the next stage routes the whole block in
+# detail along the guides. An incremental detailed route in a new session
+# broke the connectivity of untouched nets and crashed (run r07).
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]

@@ -78,6 +78,10 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 
+# The ECO's incremental global route keeps no share of the tracks that the
+# kept nets' detailed wires leave free, since those wires are real usage
+export ECO_GRT_ADJUSTMENT = 0
+
 # Fill
 # Fillers alone, since decap cells added after routing can break spacing to
 # the wires. The placer matches each gap's flavour, so all three are given.
