@@ -304,7 +304,16 @@ proc explain_congestion { report changed sinks } {
   set with_clock 0
   set nets {}
   set handle [open $report]
+  set kind ""
+  set comment ""
   while { [gets $handle line] >= 0 } {
+    if { [regexp {violation type: (.*)$} $line -> kind] } {
+      set comment ""
+      continue
+    }
+    if { [regexp {comment: (.*)$} $line -> comment] } {
+      continue
+    }
     if { [regexp {srcs:(.*)$} $line -> sources] } {
       set nets [regsub -all {net:} $sources ""]
       continue
@@ -312,6 +321,9 @@ proc explain_congestion { report changed sinks } {
     if { ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
         $line -> x0 y0 x1 y1 layer] } {
       continue
+    }
+    if { $layer == "-" } {
+      set layer "all layers"
     }
     incr gcells
     dict incr layers $layer
@@ -351,9 +363,9 @@ proc explain_congestion { report changed sinks } {
     incr with_macro [expr {[llength $macro_here] > 0}]
     incr with_clock [expr {[llength $clock_nets] > 0}]
     if { $gcells <= 20 } {
-      puts [format "congestion: %s (%.2f %.2f)-(%.2f %.2f), %d nets, new cells %s, moved sinks %s, macros %s, clock nets %s" \
-        $layer $x0 $y0 $x1 $y1 [llength $nets] [llength $new] [llength $sink_here] [llength $macro_here] \
-        [llength $clock_nets]]
+      puts [format "congestion: %s on %s at (%.2f %.2f)-(%.2f %.2f), %s, %d nets, new cells %s, moved sinks %s, macros %s, clock nets %s" \
+        $kind $layer $x0 $y0 $x1 $y1 $comment [llength $nets] [llength $new] [llength $sink_here] \
+        [llength $macro_here] [llength $clock_nets]]
       puts "  nets: [lrange $nets 0 7]"
     }
   }
