@@ -1,3 +1,35 @@
+=============
+Release 1.0.1
+=============
+
+Release 1.0.1 changes the flow so that the ECO recovers from a congested
+global route instead of stopping. The RTL, constraints, floorplan and
+limits are those of release 1.0. A clean build of release 1.0 on
+another machine stopped in the ECO's incremental global route
+(``GRT-0116``). That build's route differed a little from run r14's, and
+what overflowed there was not recorded. The changes, each described in
+``runs/r18_eco_route.rst``:
+
+- The ECO's incremental global route keeps no reserve on top of the kept
+  nets' detailed wires (``ECO_GRT_ADJUSTMENT = 0``). With the main route's
+  reserve of 0.25 it had withheld 30% of the free M2 tracks a second time.
+- Should that route still leave congestion, the ECO prints every congested
+  gcell with what lies in it, routes every signal net again with the main
+  route's settings and goes on with a warning, since the next stage routes
+  every net in detail anyway. Timing is then judged by the final stage and
+  ``signoff``.
+- The clock tree stage sorts the handoff registers by name, where their
+  order had followed the objects' addresses and changed from run to run.
+- ``make digest`` hashes each stage database, so that two builds show the
+  first stage where they part.
+
+Release 1.0.1 is in preparation. Its changes have landed, and its release
+run, one ``make signoff`` with ``--record`` and ``--release`` from a clean
+checkout, is still to be made, so no commit is named for it yet. Until
+then the figures below are those of release 1.0. The new ECO's run on
+run r14's global routes, through ``signoff``'s routing, DRC, LVS, slack
+and electrical checks, is in ``runs/r18_eco_route.rst``.
+
 ===========
 Release 1.0
 ===========

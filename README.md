@@ -28,8 +28,19 @@ the routed block fills 55.51% of the fixed core against 54% within a
 point, and that row stands in `signoff/pending` after four attempts, each
 with its run record (r13, r15, r16, r17). Every other own check passes on
 r14's final database. The RTL of commit `f0ca5a9` is frozen, with three
-changes since, each with its reason (`doc/plan.rst`, RTL freeze). The
-commits after `83fc3f8` change only records and documents.
+changes since, each with its reason (`doc/plan.rst`, RTL freeze).
+
+Release 1.0.1 is in preparation (`doc/release.rst`). A clean build of
+release 1.0 on another machine stopped in the ECO's incremental global
+route, so commits `b2838cf` to `c51e898` change the flow: the ECO's
+incremental route now uses the tracks that the kept wires leave free,
+recovers from congestion instead of stopping, and the handoff registers
+are sorted by name (run r18, `runs/r18_eco_route.rst`). On run r14's
+global routes these commits gave setup +9.1 ps and hold +3.0 and +1.1 ps
+at SS and FF in the final stage, and `signoff`'s routing, DRC, LVS, slack
+(setup +9.1 ps, hold +1.1 ps) and electrical checks passed. The release run of 1.0.1,
+one `make signoff` from a clean checkout, has not been made, so the table
+below still gives release 1.0's figures.
 
 ## Targets and results
 
@@ -71,6 +82,19 @@ digit. Bench, coverage and mutant figures hold for the RTL of this commit
 
 ## What is open
 
+- **Release 1.0.1's release run** has not been made: one `make signoff`
+  with `--record` and `--release` at both levels from a clean checkout of
+  main. Until then its figures are those of run r18, on run r14's global
+  routes with the new ECO.
+- **A clean build on another machine** left run r14 at global routing
+  (hold at FF -1.5 ps against -1.4) for a cause that was not found: this
+  machine repeats r14 at every stage from r14's inputs (run r18). When
+  the ECO's incremental route leaves congestion, the stage now routes
+  every net again and goes on, but those new guides cost timing that the
+  repairs did not see (setup -8.5 ps on the global-route estimate, with
+  the failure forced on r14's route), so such a build can miss setup at
+  sign-off. The recovery's route was not taken through detailed routing.
+
 Run r12 closed slew after the ECO's route, the clock report and the
 pair's IR drop, and run r14, the release run, repeated it from an empty
 build folder. Both `signoff` runs pass, and both wrote their rows of
@@ -88,7 +112,9 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   called for were done), scan chains ordered by clock leaf after the tree
   (r16, 0.09 points less at global routing) and a scan enable tree within
   the fanout limit (r17, 0.19 points less at global routing). r16 and r17
-  together, through the ECO, were not run.
+  together reach 54.93% at global routing and 55.12% after the ECO,
+  0.39 points less than r14 (run r19, whose ECO route and final stage
+  have not run).
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
@@ -129,9 +155,9 @@ pair's netlist, the flow of `cpe` through global placement with its own
 checks, the floorplan, scan and pin-offset checks (each also on a bad
 input), `signoff run --early` on the placed database, the reset
 simulation of the RTL with the bad inputs of both its modes, and the test
-of the abstract's strap segments. It took 22 minutes in a clean clone with
-an empty HOME, beside run r14's release runs (commit `665799d` with a
-draft of this commit's documents).
+of the abstract's strap segments. It took 24 minutes in a clean clone with
+an empty HOME, beside runs r18 and r19 (commit `c51e898`, whose code this
+commit keeps).
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
 `signoff` on each and the project's own checks (`SIGNOFF_RUN=r14` names
@@ -148,7 +174,7 @@ the block's report. Logs are in `build/logs`. Its parts:
 | target | what it does |
 |---|---|
 | `make place`, `cts`, `repair`, `grt`, `route`, `fill` | the block's stages, each saving a database in `build/cpe` |
-| `make eco` | extraction of the routed block in a session of its own, the constraints read after the SPEF, a stray clock sink moved to a leaf and the handoff leaves balanced, repair of slew (with no buffer driving more than 100 um of wire), setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets, a detailed route of every signal net along the kept guides, and fill (`6_1_fill.spef`, `6_2_eco` to `6_4_eco_fill`) |
+| `make eco` | extraction of the routed block in a session of its own, the constraints read after the SPEF, a stray clock sink moved to a leaf and the handoff leaves balanced, repair of slew (with no buffer driving more than 100 um of wire), setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets on the tracks that the kept wires leave free (should it leave congestion, the congested gcells are printed and every net is routed again, with a warning), a detailed route of every signal net along the guides, and fill (`6_1_fill.spef`, `6_2_eco` to `6_4_eco_fill`) |
 | `make final`, `gds` | final database, DEF, netlists and SPEF from the ECO, timed on its own extraction; GDS |
 | `make views` | abstract LEF (each M7 supply strap as 5.4 um segments), Liberty at SS, TT and FF with an early view of each for min analysis (one session a corner, operating conditions named for the corner), netlist, SPEF, GDS, stand-alone SDC of each mode and a manifest in `build/views` |
 | `make pair-gds` | the pair's stages in `build/cpe_pair`, on the block's views |
@@ -165,8 +191,14 @@ The own checks each have a test that is seen to fail on a bad input
 (`tests/*_check.sh`, `tests/liberty_check.sh`, `make test-scan-sim`,
 `test-reset-sim`, `test-reset-sim-netlist`, `test-column-sim`,
 `pair-test-flat-timing`). Detailed routing runs at 12 threads
-(`ROUTE_CORES`) and the other stages at 8 (`NUM_CORES`); a run repeats
-exactly only at the same counts.
+(`ROUTE_CORES`) and the other stages at 8 (`NUM_CORES`). On one machine
+every stage from synthesis to global routing gave run r14's database again
+from r14's input, and detailed routing gave r14's route at 8 threads as
+at 12 (run r18). A clean build on another machine of the same kind left
+r14 at global routing, for a cause that was not found, so a run is not
+promised to repeat on another machine. `make digest` hashes each stage
+database of a build folder, so that two builds show the first stage where
+they part.
 
 ## Layout of the repository
 
