@@ -143,10 +143,10 @@ threads (r14: 12), fill, extraction, the ECO of commit ``c51e898`` and
 its detailed route at 8 threads, the final stage and the GDS, and then
 through ``signoff run signoff/cpe.toml --only
 routing,drc,lvs,slack,electrical -j 6`` with its own ``--out``. The
-ECO was the stage of commit ``c51e898`` before its last change, which
-only added the type, layer and capacity to the lines that it prints for
-congested gcells; the run met no congestion, so the two give the same
-database. The detailed route at 8 threads gave r14's route to the last via, so this is
+ECO was an earlier state of the stage of commit ``c51e898``: the later
+edits changed only comments and what the stage prints when the
+incremental route fails, which this run did not meet, so the two give
+the same database. The detailed route at 8 threads gave r14's route to the last via, so this is
 r14's route under another thread count, not another route. The ECO on the
 same route with the old adjustment was also run, and stopped before its
 detailed route.
