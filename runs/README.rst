@@ -27,7 +27,7 @@ r15  xp cells in the ECO recovery    ECO        +4.4    0       +1.8    not run 
 r16  scan chains by clock leaf       global rt. +0.9    0       -2.1    0        not run 23,741
 r17  scan enable tree, fanout 16     global rt. +17.2   0       -1.5    0        not run 23,685
 r18  ECO route on free tracks        signoff    +9.1    0       +1.1    0        0       23,715
-r19  r16 and r17 together            ECO        -11.4   -0.01   +0.5    0        not run 23,510
+r19  r16 and r17 together            final      +20.8   0       -1.9    0        0       23,510
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -54,5 +54,6 @@ global routes through detailed routing at 8 threads (r14's route again),
 the ECO of commit ``c51e898``, the final stage and ``signoff run --only
 routing,drc,lvs,slack,electrical``; its area is that of the routed cells
 without macros. r19 took run r14's power grid database through both
-kept scan patches and the ECO of r18's flow; its slacks are the ECO's
-global-route estimate, its area the cells without taps and macros there.
+kept scan patches, the ECO of r18's flow and the final stage; its slacks
+are the final stage's on its own extraction, its DRC the router's count,
+and its area the cells without taps and macros.

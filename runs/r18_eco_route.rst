@@ -193,8 +193,8 @@ of wire repair buffers: 2,223 hold delay cells (1,266 on scan-in paths),
 
 A route other than r14's is that of run r19 (both scan patches): the
 ECO of this flow routed its 794 changed nets without overflow (M2
-resources 1,018,341), and its ECO detailed route was still running when
-this record was written.
+resources 1,018,341), and the ECO's detailed route ended with 0 router
+violations. That run was not taken through ``signoff``.
 
 Not run
 =======

@@ -11,8 +11,8 @@ checkout, and took run r14's power grid database (``2_4_pdn.odb`` and the
 synthesized netlist) through scan, placement, the tree, repair and global
 routing at the Makefile's thread counts, beside run r18, then through
 detailed routing, fill, extraction and the ECO of commit ``c51e898``, the
-flow of run r18. The ECO's detailed route was running when this record
-was written, so the figures end at the ECO stage.
+flow of run r18, its detailed route, fill and the final stage. No
+``signoff`` run was made on it.
 
 The stages' own lines::
 
@@ -59,12 +59,19 @@ cells and taps, um2                   23,947.9      23,743.5
 utilization, cells, taps and macros   55.51%        55.12%
 ECO estimate, setup at SS             +8.0 ps       -11.4 ps
 ECO estimate, hold at SS, FF          -0.1, +1.0 ps +0.3, +0.5 ps
+ECO route, wire, vias, violations     1,074,065 um, 1,061,579 um,
+                                      1,836,355, 0  1,817,720, 0
+final stage, setup at SS              +9.9 ps       +20.8 ps
+final stage, hold at SS, FF           +3.1, +1.4 ps +4.6, -1.9 ps
 ===================================== ============= =============
 
 The two changes take 0.39 points off the routed block, and leave it 0.12
 points over the check's window (55%) and 0.22 over the 54.9% aimed at.
-The class still misses. The ECO's setup repair reached +15.6 ps on the
-extracted wires, but its estimate on the new global routes read -11.4
-ps; the final stage's extraction, which would settle it, had not run. The
-long-wire buffers and the functional hold cells are now the largest
-classes that the ECO adds.
+The class still misses. The ECO's estimate on the new global routes read
+-11.4 ps of setup, but the final stage's extraction gives +20.8 ps, 10.9
+ps more than r14. Hold at FF, though, misses by 1.9 ps in the final
+stage, where the ECO's repair had left +3.5 ps on its estimate, so the
+routed block of this run is not a candidate as it stands: the hold miss
+would need an ECO round of its own. The long-wire buffers and the
+functional hold cells are now the largest classes that the ECO adds.
+The layout picture is ``r19_cpe_final.png``.

@@ -112,9 +112,9 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   called for were done), scan chains ordered by clock leaf after the tree
   (r16, 0.09 points less at global routing) and a scan enable tree within
   the fanout limit (r17, 0.19 points less at global routing). r16 and r17
-  together reach 54.93% at global routing and 55.12% after the ECO,
-  0.39 points less than r14 (run r19, whose ECO route and final stage
-  have not run).
+  together reach 54.93% at global routing and 55.12% routed, 0.39
+  points less than r14, but that block misses hold at FF by 1.9 ps in
+  the final stage (run r19, not taken through `signoff`).
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
