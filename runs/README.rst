@@ -28,6 +28,10 @@ r16  scan chains by clock leaf       global rt. +0.9    0       -2.1    0       
 r17  scan enable tree, fanout 16     global rt. +17.2   0       -1.5    0        not run 23,685
 r18  ECO route on free tracks        signoff    +9.1    0       +1.1    0        0       23,715
 r19  r16 and r17 together            final      +20.8   0       -1.9    0        0       23,510
+r21  fanout limit of 32              placement  +4.1    0       not run not run  not run 23,361
+r22  scan chains by the clock tree   clock tree
+r23  hold cells sized to the need    ECO        +22.7   0       +0.5    0        not run 23,728
+r24  repair buffers to BUFx8, r22-23 global rt. +16.5   0       -2.2    0        not run 23,496
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -56,4 +60,11 @@ routing,drc,lvs,slack,electrical``; its area is that of the routed cells
 without macros. r19 took run r14's power grid database through both
 kept scan patches, the ECO of r18's flow and the final stage; its slacks
 are the final stage's on its own extraction, its DRC the router's count,
-and its area the cells without taps and macros.
+and its area the cells without taps and macros. r21 took run r19's power
+grid database through placement with a fanout limit of 32 and was
+stopped there. r22 counts the chains' clock-leaf crossings on run r19's
+tree in three orders; its change ran only within r24. r23 took run r19's
+filled route through a changed ECO and stopped before its route, with
+the ECO's own estimate. r24 took run r19's global placement through
+three changes to global routing. The area of r21, r23 and r24 is that of
+the cells and taps, as their census gives it.

@@ -1,0 +1,114 @@
+==================================================================
+r24: repair buffers up to BUFx8, with r22 and r23 (global routing)
+==================================================================
+
+Run r21 showed where the placement's repair area goes: ``repair_design``
+drives long wires and heavy loads with large buffers. In run r19's
+placement, 1,379 wire and load-slew buffers of ``BUFx10`` to ``BUFx16f``
+took 320 um2, a third of the repair's area (905 um2 with the fanout
+class), and at a fanout limit of 32 the same sizing took the gain back.
+Why the repair picks those sizes was not traced in its source; the slew
+limit (320 ps, repaired with a fifth in hand) allows smaller ones, as
+this run shows.
+
+The change
+==========
+
+A new file, ``flow/repeaters.tcl``, runs ``repair_design`` with
+``BUFx10``, ``BUFx12``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` barred
+(``REPAIR_DESIGN_DONT_USE`` in ``flow/settings.mk``) and sets the stage's
+bars again afterwards; placement, global routing and both of the ECO's
+slew repairs use it. Timing repair keeps every size. This run applied the
+two kept patches of runs r16 and r17, this change, the chain order of run
+r22 and the hold cell sizing of run r23 to commit ``785890e`` in a
+separate checkout (together ``runs/r24_candidate.patch``), and took run
+r19's global placement (``3_3_gpl.odb``) through placement, the tree, the
+repair after it and global routing at 4 threads, beside release run r20.
+
+Placement
+=========
+
+=============================================== =============== ===============
+placement (``3_4_place``)                       run r19         run r24
+=============================================== =============== ===============
+``repair_design``: buffers, nets, cell area     8,059 in 1,482, 8,054 in 1,482,
+                                                +3.2%           +2.8%
+wire buffers (``wire*``)                        1,488 (285.6)   1,484 (212.2 um2)
+load-slew buffers (``load_slew*``)              1,013 (194.6)   1,012 (145.4 um2)
+fanout buffers (``fanout*``)                    5,558 (424.8)   5,558 (423.6 um2)
+setup repair: resized (up), buffers             4,134 (985),    4,528 (945),
+                                                195             183
+setup at SS, placement estimate                 +3.3 ps         +4.4 ps
+SLVT share                                      1.8%            2.0%
+cells and taps, um2                             23,179.8        23,054.2
+utilization, cells, taps and macros             54.06%          53.82%
+=============================================== =============== ===============
+
+The repair inserted as many buffers in the same nets, nearly all
+``BUFx6f`` in place of ``BUFx10`` to ``BUFx16f``, and setup on the
+placement estimate came out 1.1 ps better: 0.24 points less at
+placement, the largest gain of any attempt so far.
+
+Global routing
+==============
+
+The stages' own lines::
+
+    scan chains by clock tree: 9201 leaf crossings before, 1667 after; 0 unloaded buffer nets removed
+    [INFO RSZ-0038] Inserted 223 buffers in 124 nets.
+    [INFO RSZ-0046] Found 471 endpoints with hold violations.
+    hold cells sized: 459 cells, 249 smaller, 0 larger, 48 short of the margin, 46.8 um2 before, 40.0 after
+
+Census of the global-routed databases by class, as in run r19's record:
+
+===================================== ============= =============
+global routing                        run r19       run r24
+===================================== ============= =============
+hold delay cells on scan-in paths     136 (13.9)    20 (1.8 um2)
+hold delay cells on functional paths  440 (44.9)    439 (38.2 um2)
+hold delay cells by size, HB1 to HB4  0, 0, 0, 576  48, 126, 75, 210
+fanout repair buffers (``fanout*``)   5,558 (435.8) 5,558 (433.8 um2)
+slew repair buffers (``load_slew*``)  1,072 (206.0) 1,073 (154.4 um2)
+wire repair buffers (``wire*``)       1,591 (310.3) 1,638 (235.6 um2)
+cells and taps, um2                   23,641.8      23,495.5
+utilization, cells, taps and macros   54.93%        54.65%
+setup at SS, global-route estimate    +31.5 ps      +16.5 ps
+hold at SS, FF, global-route estimate +0.3, 0.0 ps  +0.6, -2.2 ps
+wire length, global routes            1,326,380 um  1,344,525 um
+overflow                              0             0
+===================================== ============= =============
+
+Run r14 read 55.20% here. Together the three changes take 0.28 points
+off run r19 at global routing and 0.55 off run r14. The chain order
+leaves 20 hold cells on scan-in paths where r19 had 136 (run r22), the
+sizing saves 6.8 um2 of the hold cells at this stage (run r23), and the
+smaller repair buffers 126 um2 (this change). If the ECO and its route
+add what they added in r19 (0.19 points), the routed block would fill
+about 54.8%, inside the check's window; that is an estimate, not a
+result.
+
+Setup on the global-route estimate fell from +31.5 to +16.5 ps (r14:
++20.3 ps, which the ECO and its route turned into +9.9 ps at sign-off),
+and hold at FF reads -2.2 ps, which the ECO repairs on extracted wires.
+The worst setup paths were not read yet.
+
+Open
+====
+
+This run stopped at global routing: its detailed route could not run
+beside the release run, whose detailed routes take 27 GB of the 47. Not
+known yet: the ECO's cells on this route, the routed utilization, setup
+at sign-off, and hold at FF after the ECO's route, where run r19 missed
+by 1.9 ps on an endpoint (``u_datapath.luma_s0[45]``) that the ECO's
+extraction had put at +6.9 ps, just over its margin: in the final
+extraction its data arrived 3.8 ps earlier and its capture clock 4.2 ps
+later. The setup margin (60 ps) was kept:
+on run r19, the global-route estimate read the 122 endpoints under 60 ps
+on the extraction 1.4 ps better on average, but up to 38.3 ps better
+(p5 12.1 ps), and the worst 20 by 2.2 to 17.0 ps.
+
+The change set is ``runs/r24_candidate.patch``, against commit
+``785890e``: the flow of this run, with comments added and one unused
+procedure of the chain reorder dropped after it. The census figures come
+from OpenROAD sessions that class every instance by its name and master
+and sum the masters' areas (taps included) and the macros over the core.

@@ -114,7 +114,17 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   the fanout limit (r17, 0.19 points less at global routing). r16 and r17
   together reach 54.93% at global routing and 55.12% routed, 0.39
   points less than r14, but that block misses hold at FF by 1.9 ps in
-  the final stage (run r19, not taken through `signoff`).
+  the final stage (run r19, not taken through `signoff`). A fanout limit
+  of 32 grew the placed block by 0.34 points and was dropped (r21). A
+  candidate of three more changes, kept as `runs/r24_candidate.patch`
+  with r16 and r17, reaches 54.65% at global routing (r19: 54.93%): the
+  chains ordered by a walk over the clock tree (r22, 20 hold cells on
+  scan-in paths there against 136), hold delay cells sized to the need
+  instead of all `HB4xp67` (r23, 0.05 points with the ECO on r19's route)
+  and `repair_design` barred from buffers above `BUFx8` (r24, 0.24 points
+  at placement). It has not been routed: its routed utilization, the
+  ECO's cells on it, setup at sign-off (+16.5 ps on its global-route
+  estimate) and hold at FF after the ECO's route are not known.
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
