@@ -107,7 +107,9 @@ on run r19, the global-route estimate read the 122 endpoints under 60 ps
 on the extraction 1.4 ps better on average, but up to 38.3 ps better
 (p5 12.1 ps), and the worst 20 by 2.2 to 17.0 ps.
 
-The change set is ``runs/r24_candidate.patch``, against commit
+The layout picture of the global-routed block is ``r24_cpe_grt.png``
+(flops orange, other cells blue, SLVT red, clock cells cyan, macros
+purple). The change set is ``runs/r24_candidate.patch``, against commit
 ``785890e``: the flow of this run, with comments added and one unused
 procedure of the chain reorder dropped after it. The census figures come
 from OpenROAD sessions that class every instance by its name and master
