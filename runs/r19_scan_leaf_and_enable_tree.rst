@@ -63,6 +63,7 @@ ECO route, wire, vias, violations     1,074,065 um, 1,061,579 um,
                                       1,836,355, 0  1,817,720, 0
 final stage, setup at SS              +9.9 ps       +20.8 ps
 final stage, hold at SS, FF           +3.1, +1.4 ps +4.6, -1.9 ps
+final stage, pins over the slew limit none          2 (333.3 ps)
 ===================================== ============= =============
 
 The two changes take 0.39 points off the routed block, and leave it 0.12
@@ -72,6 +73,10 @@ The class still misses. The ECO's estimate on the new global routes read
 ps more than r14. Hold at FF, though, misses by 1.9 ps in the final
 stage, where the ECO's repair had left +3.5 ps on its estimate, so the
 routed block of this run is not a candidate as it stands: the hold miss
-would need an ECO round of its own. The long-wire buffers and the
+would need an ECO round of its own. The final stage also reports two
+pins over the 320 ps slew limit at SS, ``u_datapath.source_s4[36]`` (D,
+333.3 ps) and ``_201300_/Y`` (324.2 ps), which this record left out when
+it was first written; they too would need that round. The long-wire
+buffers and the
 functional hold cells are now the largest classes that the ECO adds.
 The layout picture is ``r19_cpe_final.png``.

@@ -113,8 +113,9 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   (r16, 0.09 points less at global routing) and a scan enable tree within
   the fanout limit (r17, 0.19 points less at global routing). r16 and r17
   together reach 54.93% at global routing and 55.12% routed, 0.39
-  points less than r14, but that block misses hold at FF by 1.9 ps in
-  the final stage (run r19, not taken through `signoff`). A fanout limit
+  points less than r14, but that block misses hold at FF by 1.9 ps and
+  the slew limit at two pins (333.3 ps against 320) in the final stage
+  (run r19, not taken through `signoff`). A fanout limit
   of 32 grew the placed block by 0.34 points and was dropped (r21). A
   candidate of three more changes, kept as `runs/r24_candidate.patch`
   with r16 and r17, reaches 54.65% at global routing (r19: 54.93%): the
