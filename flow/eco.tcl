@@ -140,8 +140,13 @@ puts "$moved_sinks registers moved off inner tree nets"
 # The 83 handoff registers spread 12.3 ps at SS against 10, because the
 # leaf clk_handoff_leaf_north_1 ran 9 ps ahead of the other three (run
 # r10). Each leaf takes the buffer, from the sizes and thresholds below,
-# that gives the least spread at SS, where it is widest. On r10 that
-# brought the spread to 6.0, 4.8 and 3.8 ps at SS, TT and FF.
+# that gives the least spread at SS, where it is widest, leaf after leaf,
+# in passes until a pass changes nothing (ten at most). On r10 one pass
+# brought the spread to 6.0, 4.8 and 3.8 ps at SS, TT and FF. On run r20's
+# route, whose tree differs from r14's in the two north handoff nets, one
+# pass over sizes from BUFx8 up left 10.6 ps, and the final extraction read
+# 11.0 ps. With the weaker sizes BUFx6f and BUFx4f, four passes took the
+# 11.5 ps of that route's ECO input to 5.0 ps in a probe (run r20).
 set handoff_clock_pins {}
 foreach inst [handoff_registers] {
   lappend handoff_clock_pins [sta::find_pin "[$inst getName]/CLK"]
@@ -157,21 +162,32 @@ proc handoff_spread { } {
   return [expr {$high - $low}]
 }
 set leaf_masters {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 puts [format "handoff spread before balancing: %.1f ps" [handoff_spread]]
-foreach leaf [get_cells clk_handoff_leaf_*] {
-  set best [get_property $leaf ref_name]
-  set best_spread [handoff_spread]
-  foreach master $leaf_masters {
-    replace_cell $leaf $master
-    set spread [handoff_spread]
-    if { $spread < $best_spread - 0.05 } {
-      set best $master
-      set best_spread $spread
+for { set pass 1 } { $pass <= 10 } { incr pass } {
+  foreach leaf [get_cells clk_handoff_leaf_*] {
+    set best [get_property $leaf ref_name]
+    set best_spread [handoff_spread]
+    foreach master $leaf_masters {
+      replace_cell $leaf $master
+      set spread [handoff_spread]
+      if { $spread < $best_spread - 0.05 } {
+        set best $master
+        set best_spread $spread
+      }
     }
+    replace_cell $leaf $best
   }
-  replace_cell $leaf $best
-  puts [format "%s: %s, spread %.1f ps" [get_full_name $leaf] $best $best_spread]
+  set spread [handoff_spread]
+  puts [format "handoff balancing pass %d: spread %.1f ps" $pass $spread]
+  if { $pass > 1 && $spread >= $last_spread - 0.05 } {
+    break
+  }
+  set last_spread $spread
+}
+foreach leaf [get_cells clk_handoff_leaf_*] {
+  puts "[get_full_name $leaf]: [get_property $leaf ref_name]"
 }
 
 # Estimate every net on its global route, then read the SPEF over it once
