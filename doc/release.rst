@@ -7,8 +7,8 @@ global route instead of stopping. The RTL, constraints, floorplan and
 limits are those of release 1.0. A clean build of release 1.0 on
 another machine stopped in the ECO's incremental global route
 (``GRT-0116``). That build's route differed a little from run r14's, and
-what overflowed there was not recorded. The changes, each described in
-``runs/r18_eco_route.rst``:
+what overflowed there was not recorded. The changes, described in
+``runs/r18_eco_route.rst`` and ``runs/r20_release_attempt.rst``:
 
 - The ECO's incremental global route keeps no reserve on top of the kept
   nets' detailed wires (``ECO_GRT_ADJUSTMENT = 0``). With the main route's
@@ -22,13 +22,26 @@ what overflowed there was not recorded. The changes, each described in
   order had followed the objects' addresses and changed from run to run.
 - ``make digest`` hashes each stage database, so that two builds show the
   first stage where they part.
+- The ECO balances the four handoff leaves in passes until a pass changes
+  nothing, with ``BUFx6f`` and ``BUFx4f`` among the sizes (commit
+  ``3dba6fd``). With the registers sorted by name, two north handoff
+  registers sit in each other's leaf compared with run r14, and on that
+  tree one pass over sizes from ``BUFx8`` up left the handoff spread at
+  11.0 ps at SS against 10 (run r20).
 
-Release 1.0.1 is in preparation. Its changes have landed, and its release
-run, one ``make signoff`` with ``--record`` and ``--release`` from a clean
-checkout, is still to be made, so no commit is named for it yet. Until
-then the figures below are those of release 1.0. The new ECO's run on
-run r14's global routes, through ``signoff``'s routing, DRC, LVS, slack
-and electrical checks, is in ``runs/r18_eco_route.rst``.
+Release 1.0.1 is in preparation, and no commit is named for it yet. Its
+first release run, run r20 (``runs/r20_release_attempt.rst``), was
+``make signoff SIGNOFF_RUN=r20 SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``
+from a clean clone of commit ``785890e`` in an empty build folder. It
+built the block to GDS (55.50%, setup +11.0 ps and hold +0.9 ps at FF in
+the final stage), but the own clock check failed on the handoff spread,
+a check that release 1.0 passed, and the run was stopped during the
+block's ``signoff`` run. Commit ``3dba6fd`` balances the leaves anew; its
+run on run r20's route is run r26 (``runs/r26_handoff_balance.rst``).
+The release run is to be made again from a clean checkout, so the
+figures below are still those of release 1.0. The new ECO's run on run
+r14's global routes, through ``signoff``'s routing, DRC, LVS, slack and
+electrical checks, is in ``runs/r18_eco_route.rst``.
 
 ===========
 Release 1.0

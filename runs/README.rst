@@ -28,10 +28,13 @@ r16  scan chains by clock leaf       global rt. +0.9    0       -2.1    0       
 r17  scan enable tree, fanout 16     global rt. +17.2   0       -1.5    0        not run 23,685
 r18  ECO route on free tracks        signoff    +9.1    0       +1.1    0        0       23,715
 r19  r16 and r17 together            final      +20.8   0       -1.9    0        0       23,510
+r20  release run of 785890e, stopped final      +11.0   0       +0.9    0        0       23,946
 r21  fanout limit of 32              placement  +4.1    0       not run not run  not run 23,361
 r22  scan chains by the clock tree   clock tree
 r23  hold cells sized to the need    ECO        +22.7   0       +0.5    0        not run 23,728
-r24  repair buffers to BUFx8, r22-23 global rt. +16.5   0       -2.2    0        not run 23,496
+r24  repair buffers to BUFx8, r22-23 ECO        +15.7   0       +6.0    0        not run 23,556
+r25  last ECO round on r19's route   ECO        +20.8   0       +2.2    0        not run
+r26  r20's route, ECO of 3dba6fd     final      +13.9   0       +0.8    0        0       23,946
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -66,5 +69,13 @@ stopped there. r22 counts the chains' clock-leaf crossings on run r19's
 tree in three orders; its change ran only within r24. r23 took run r19's
 filled route through a changed ECO and stopped before its route, with
 the ECO's own estimate. r24 took run r19's global placement through
-three changes to global routing. The area of r21, r23 and r24 is that of
-the cells and taps, as their census gives it.
+three changes to global routing, then through detailed routing and the
+ECO; its slacks are the ECO's after its repairs. The area of r21, r23
+and r24 is that of the cells and taps, as their census gives it. r20 was
+the first release run of release 1.0.1, stopped on the clock report
+after its final stage; r26 took its filled route through the ECO of
+commit ``3dba6fd`` to the final stage, the clock report and ``signoff
+run --only``; their slacks are the final stage's and their area the
+cells and taps. r25 took run r19's filled ECO route through a last ECO
+round to its global routes; its slacks are that round's after its
+repairs.

@@ -73,7 +73,15 @@ ECO's 6 ps margin on its estimate. The ECO first lets a global-routing
 cell that falls short on the extraction grow, then sizes the cells that
 its own repairs add. The check reads slack after each swap while the
 swapped cell's nets wait for new parasitics; in a probe that was 2 to 4
-ps pessimistic for the cell itself, so the sizes err on the large side.
+ps pessimistic for the cell itself. It is not so for the other loads of
+the cell's driver: in run r25 the sizing of five new cells took the
+block's worst hold from +2.2 to -1.2 ps, on an endpoint with no hold
+cell, while each cell's own check had passed. After these runs the
+sizing also checks hold at the driver of each cell's input (which left
+-0.3 ps there), and every stage that sizes runs ``repair_timing -hold``
+once more afterwards; the runs in this record had neither. In the ECO
+below, the repair that follows the setup repair found 19 endpoints (r19:
+1), which is where that second look paid.
 
 Results
 =======

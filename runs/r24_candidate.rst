@@ -1,5 +1,5 @@
 ==================================================================
-r24: repair buffers up to BUFx8, with r22 and r23 (global routing)
+r24: repair buffers up to BUFx8, with r22 and r23, through the ECO
 ==================================================================
 
 Run r21 showed where the placement's repair area goes: ``repair_design``
@@ -23,7 +23,8 @@ two kept patches of runs r16 and r17, this change, the chain order of run
 r22 and the hold cell sizing of run r23 to commit ``785890e`` in a
 separate checkout (together ``runs/r24_candidate.patch``), and took run
 r19's global placement (``3_3_gpl.odb``) through placement, the tree, the
-repair after it and global routing at 4 threads, beside release run r20.
+repair after it and global routing at 4 threads, beside release run r20,
+and later through detailed routing and the ECO (below).
 
 Placement
 =========
@@ -92,13 +93,54 @@ Setup on the global-route estimate fell from +31.5 to +16.5 ps (r14:
 and hold at FF reads -2.2 ps, which the ECO repairs on extracted wires.
 The worst setup paths were not read yet.
 
+Through the ECO
+===============
+
+Once the release run had stopped, this run's global routes went through
+detailed routing at 12 threads (2,254 s, 27.3 GB), fill, extraction and
+the ECO, on the flow of ``runs/r25_candidate.patch`` as it stood before
+the handoff balancing of run r20's record: the hold sizing there checks
+each cell's driver too and is followed by one more hold repair (run
+r25). The ECO's own lines::
+
+    [INFO RSZ-0038] Inserted 281 buffers in 268 nets.
+    hold cells sized: 459 cells, 0 smaller, 35 larger, 29 short of the margin, 40.0 um2 before, 40.5 after
+    [INFO RSZ-0046] Found 318 endpoints with hold violations.
+    hold cells sized: 291 cells, 279 smaller, 0 larger, 12 short of the margin, 29.7 um2 before, 18.2 after
+    ECO cells: added 577 resized 39 moved 0 removed 0, clock sinks moved: 1
+    [INFO GRT-0009] rerouting 587 nets.
+
+===================================== ============= =============
+after the ECO                         run r19       run r24
+===================================== ============= =============
+hold delay cells on scan-in paths     252 (25.7)    38 (2.9 um2)
+hold delay cells on functional paths  714 (72.9)    712 (55.9 um2)
+hold delay cells by size, HB1 to HB4  0, 0, 0, 966  270, 158, 96, 226
+wire repair buffers (``wire*``)       1,859 (368.8) 1,914 (275.3 um2)
+slew repair buffers (``load_slew*``)  1,073 (206.3) 1,075 (154.7 um2)
+fanout repair buffers (``fanout*``)   5,558 (435.8) 5,558 (433.8 um2)
+ECO: cells added, resized             671, 3        577, 39
+ECO: nets routed again                794           587
+cells and taps, um2                   23,743.5      23,555.5
+utilization, cells, taps and macros   55.12%        54.77%
+after repair, setup at SS             not recorded  +15.7 ps
+after repair, hold at SS, FF          not recorded  +7.6, +6.0 ps
+after its route, setup at SS          -11.4 ps      +8.5 ps
+after its route, hold at SS, FF       +0.3, +0.5 ps +4.3, +3.0 ps
+===================================== ============= =============
+
+The ECO took the block to 54.77% of the core, inside the check's window
+(55%) and under the 54.9% aimed at, 0.35 points under run r19 and 0.74
+under run r14's 55.51%. The ECO's route adds no cells; the last round
+of run r25 adds some only where the route's extraction misses hold or
+slew. 35 hold cells of global routing that fell short on the extraction
+took a larger size instead of a new cell beside them.
+
 Open
 ====
 
-This run stopped at global routing: its detailed route could not run
-beside the release run, whose detailed routes take 27 GB of the 47. Not
-known yet: the ECO's cells on this route, the routed utilization, setup
-at sign-off, and hold at FF after the ECO's route, where run r19 missed
+Not known yet: the routed utilization after the last round, setup at
+sign-off, and hold at FF after the ECO's route, where run r19 missed
 by 1.9 ps on an endpoint (``u_datapath.luma_s0[45]``) that the ECO's
 extraction had put at +6.9 ps, just over its margin: in the final
 extraction its data arrived 3.8 ps earlier and its capture clock 4.2 ps

@@ -38,9 +38,17 @@ recovers from congestion instead of stopping, and the handoff registers
 are sorted by name (run r18, `runs/r18_eco_route.rst`). On run r14's
 global routes these commits gave setup +9.1 ps and hold +3.0 and +1.1 ps
 at SS and FF in the final stage, and `signoff`'s routing, DRC, LVS, slack
-(setup +9.1 ps, hold +1.1 ps) and electrical checks passed. The release run of 1.0.1,
-one `make signoff` from a clean checkout, has not been made, so the table
-below still gives release 1.0's figures.
+(setup +9.1 ps, hold +1.1 ps) and electrical checks passed. The first
+release run of 1.0.1, run r20 on commit `785890e`
+(`runs/r20_release_attempt.rst`), built the block to GDS but failed the
+own clock check, which release 1.0 passed: with the handoff registers
+sorted by name, two of them changed leaves, and the ECO's balancing left
+the handoff spread at 11.0 ps at SS against 10. The run was stopped.
+Commit `3dba6fd` balances the leaves in passes over a wider set of
+sizes; on run r20's route it gave 7.3, 5.3 and 4.5 ps at SS, TT and FF,
+setup +13.9 ps and hold +0.8 ps at FF in the final stage (run r26,
+`runs/r26_handoff_balance.rst`). Release 1.0.1 has no release run yet,
+so the table below still gives release 1.0's figures.
 
 ## Targets and results
 
@@ -84,8 +92,8 @@ digit. Bench, coverage and mutant figures hold for the RTL of this commit
 
 - **Release 1.0.1's release run** has not been made: one `make signoff`
   with `--record` and `--release` at both levels from a clean checkout of
-  main. Until then its figures are those of run r18, on run r14's global
-  routes with the new ECO.
+  main. The first attempt, run r20, failed the clock check and was
+  stopped; the fix is commit `3dba6fd`, shown on r20's route in run r26.
 - **A clean build on another machine** left run r14 at global routing
   (hold at FF -1.5 ps against -1.4) for a cause that was not found: this
   machine repeats r14 at every stage from r14's inputs (run r18). When
@@ -117,15 +125,17 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   the slew limit at two pins (333.3 ps against 320) in the final stage
   (run r19, not taken through `signoff`). A fanout limit
   of 32 grew the placed block by 0.34 points and was dropped (r21). A
-  candidate of three more changes, kept as `runs/r24_candidate.patch`
-  with r16 and r17, reaches 54.65% at global routing (r19: 54.93%): the
-  chains ordered by a walk over the clock tree (r22, 20 hold cells on
-  scan-in paths there against 136), hold delay cells sized to the need
-  instead of all `HB4xp67` (r23, 0.05 points with the ECO on r19's route)
-  and `repair_design` barred from buffers above `BUFx8` (r24, 0.24 points
-  at placement). It has not been routed: its routed utilization, the
-  ECO's cells on it, setup at sign-off (+16.5 ps on its global-route
-  estimate) and hold at FF after the ECO's route are not known.
+  candidate of more changes, kept with r16 and r17 as
+  `runs/r25_candidate.patch`, fills 54.65% at global routing and 54.77%
+  after the ECO (run r24; r19: 54.93% and 55.12%), inside the window:
+  the chains ordered by a walk over the clock tree (r22, 38 hold cells
+  on scan-in paths after the ECO against 252), hold delay cells sized to
+  the need instead of all `HB4xp67` (r23), `repair_design` barred from
+  buffers above `BUFx8` (r24, 0.24 points at placement), and a last ECO
+  round that repairs what the extraction of the ECO's route shows over
+  the limits (r25, which on r19's route mended its -1.9 ps at FF and its
+  two slew pins). The candidate's ECO route, last round and final
+  stage, and so its setup and hold at sign-off, have not run.
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
