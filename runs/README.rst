@@ -32,7 +32,7 @@ r20  release run of 785890e, stopped final      +11.0   0       +0.9    0       
 r21  fanout limit of 32              placement  +4.1    0       not run not run  not run 23,361
 r22  scan chains by the clock tree   clock tree
 r23  hold cells sized to the need    ECO        +22.7   0       +0.5    0        not run 23,728
-r24  repair buffers to BUFx8, r22-23 ECO        +15.7   0       +6.0    0        not run 23,556
+r24  repair buffers to BUFx8, r22-25 final      +32.1   0       +0.9    0        0       23,556
 r25  last ECO round on r19's route   ECO        +20.8   0       +2.2    0        not run
 r26  r20's route, ECO of 3dba6fd     final      +13.9   0       +0.8    0        0       23,946
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
@@ -69,8 +69,9 @@ stopped there. r22 counts the chains' clock-leaf crossings on run r19's
 tree in three orders; its change ran only within r24. r23 took run r19's
 filled route through a changed ECO and stopped before its route, with
 the ECO's own estimate. r24 took run r19's global placement through
-three changes to global routing, then through detailed routing and the
-ECO; its slacks are the ECO's after its repairs. The area of r21, r23
+three changes to global routing, then through detailed routing, the ECO,
+its route, the last ECO round of r25 and the final stage; its slacks are
+the final stage's, its DRC the router's count. The area of r21, r23
 and r24 is that of the cells and taps, as their census gives it. r20 was
 the first release run of release 1.0.1, stopped on the clock report
 after its final stage; r26 took its filled route through the ECO of

@@ -1,6 +1,6 @@
-==================================================================
-r24: repair buffers up to BUFx8, with r22 and r23, through the ECO
-==================================================================
+==========================================================================
+r24: repair buffers up to BUFx8, with r22, r23 and r25, to the final stage
+==========================================================================
 
 Run r21 showed where the placement's repair area goes: ``repair_design``
 drives long wires and heavy loads with large buffers. In run r19's
@@ -136,18 +136,35 @@ of run r25 adds some only where the route's extraction misses hold or
 slew. 35 hold cells of global routing that fell short on the extraction
 took a larger size instead of a new cell beside them.
 
-Open
-====
+The ECO's route, the last round and the final stage
+===================================================
 
-Not known yet: the routed utilization after the last round, setup at
-sign-off, and hold at FF after the ECO's route, where run r19 missed
-by 1.9 ps on an endpoint (``u_datapath.luma_s0[45]``) that the ECO's
-extraction had put at +6.9 ps, just over its margin: in the final
-extraction its data arrived 3.8 ps earlier and its capture clock 4.2 ps
-later. The setup margin (60 ps) was kept:
-on run r19, the global-route estimate read the 122 endpoints under 60 ps
-on the extraction 1.4 ps better on average, but up to 38.3 ps better
-(p5 12.1 ps), and the worst 20 by 2.2 to 17.0 ps.
+The ECO's detailed route (8 threads, 3,253 s, 26.8 GB) ended with 0
+router violations (1,079,144 um, 1,821,926 vias). The last ECO round of
+run r25 read its extraction and changed nothing::
+
+    on the extraction of the ECO's route, worst hold 0.9 ps, 0 slew and 0 capacitance violations: the database goes on unchanged
+    every signal net has its wires: nothing to route
+
+=================================== ============= =============
+final stage                         run r19       run r24
+=================================== ============= =============
+setup at SS                         +20.8 ps      +32.1 ps
+hold at SS, FF                      +4.6, -1.9 ps +7.6, +0.9 ps
+pins over the slew limit at SS      2             none
+cells and taps, um2                 23,743.5      23,555.5
+utilization (``make utilization``)  55.12%        54.77%, pass
+=================================== ============= =============
+
+``make utilization`` on this run's ``6_final.odb`` passes: 54.77%
+against 54% within a point, SLVT 5.1%, and both of its bad inputs failed
+as they should. The picture of the routed block is ``r24_cpe_final.png``.
+No ``signoff`` run, clock report, views or pair were made on this block:
+what it does to the clock report, the Liberty and pin-offset checks and
+the pair's flat timing is not known. The setup margin
+(60 ps) was kept: on run r19, the global-route estimate read the 122
+endpoints under 60 ps on the extraction 1.4 ps better on average, but up
+to 38.3 ps better (p5 12.1 ps), and the worst 20 by 2.2 to 17.0 ps.
 
 The layout picture of the global-routed block is ``r24_cpe_grt.png``
 (flops orange, other cells blue, SLVT red, clock cells cyan, macros

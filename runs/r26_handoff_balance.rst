@@ -10,7 +10,9 @@ among the sizes. This run took run r20's filled route and its
 extraction (``6_1_fill.odb``, ``6_1_fill.spef``, hard-linked from r20's
 build folder) through the ECO, its detailed route, fill, the final stage
 and GDS of that commit, at the Makefile's thread counts, in a separate
-checkout; then ``make clock-report`` and ``make utilization``.
+checkout; then ``make clock-report``, ``make utilization`` and
+``signoff run signoff/cpe.toml --only clocks,slack,electrical,routing``
+at 12 jobs with its own ``--out``.
 
 The ECO's lines::
 
@@ -47,3 +49,13 @@ utilization                        55.50%               55.50%
 ``make clock-report`` passes at every corner and in both modes. The
 utilization check fails as in runs r14 and r20; it is the row of
 ``signoff/pending``.
+
+The ``signoff`` run's verdicts as they had come out when this record was
+written, 58 minutes after it started::
+
+    PASS  electrical   13 of 13 items passed, 2278 s
+    PASS  slack        36 of 36 items passed, 2281 s
+
+with hold at FF +0.3 ps and at SS +3.3 ps in its reports, in both
+modes. Its ``clocks`` and ``routing`` checks had not ended; their
+verdicts are not known to this record.

@@ -127,15 +127,17 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   of 32 grew the placed block by 0.34 points and was dropped (r21). A
   candidate of more changes, kept with r16 and r17 as
   `runs/r25_candidate.patch`, fills 54.65% at global routing and 54.77%
-  after the ECO (run r24; r19: 54.93% and 55.12%), inside the window:
+  routed, where `make utilization` passes (run r24; r19: 54.93% and
+  55.12%), with setup +32.1 ps and hold +0.9 ps at FF in its final stage:
   the chains ordered by a walk over the clock tree (r22, 38 hold cells
   on scan-in paths after the ECO against 252), hold delay cells sized to
   the need instead of all `HB4xp67` (r23), `repair_design` barred from
   buffers above `BUFx8` (r24, 0.24 points at placement), and a last ECO
   round that repairs what the extraction of the ECO's route shows over
   the limits (r25, which on r19's route mended its -1.9 ps at FF and its
-  two slew pins). The candidate's ECO route, last round and final
-  stage, and so its setup and hold at sign-off, have not run.
+  two slew pins, and on r24's route found nothing to repair). No
+  `signoff` run, clock report, views or pair were made on the candidate,
+  and it is not on main: release 1.1 needs its build and release run.
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
