@@ -51,11 +51,12 @@ utilization check fails as in runs r14 and r20; it is the row of
 ``signoff/pending``.
 
 The ``signoff`` run's verdicts as they had come out when this record was
-written, 58 minutes after it started::
+written, 73 minutes after it started::
 
     PASS  electrical   13 of 13 items passed, 2278 s
     PASS  slack        36 of 36 items passed, 2281 s
+    PASS  clocks       16 of 16 items passed, 4305 s
 
 with hold at FF +0.3 ps and at SS +3.3 ps in its reports, in both
-modes. Its ``clocks`` and ``routing`` checks had not ended; their
-verdicts are not known to this record.
+modes. Its ``routing`` check had not ended; its verdict is not known to
+this record.
