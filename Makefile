@@ -115,8 +115,28 @@ $(BUILD_DIR)/6_4_eco_fill.odb: export FILL_TO = 6_4_eco_fill
 $(BUILD_DIR)/6_4_eco_fill.odb: flow/fill.tcl $(BUILD_DIR)/6_3_eco_route.odb $(LOAD)
 	$(STAGE)
 
+# The ECO's last round: hold misses on the extraction of its route, if any,
+# repaired and routed again (flow/eco.tcl, ECO_MODE hold)
+$(BUILD_DIR)/6_4_eco_fill.spef: export EXTRACT_FROM = 6_4_eco_fill
+$(BUILD_DIR)/6_4_eco_fill.spef: flow/extract.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(LOAD)
+	mkdir -p $(BUILD_DIR)/logs && $(TIMED) $(OPENROAD) $< 2>&1 | tee $(BUILD_DIR)/logs/6_4_extract.log
+
+$(BUILD_DIR)/6_5_hold.odb: export ECO_MODE = hold
+$(BUILD_DIR)/6_5_hold.odb: flow/eco.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(BUILD_DIR)/6_4_eco_fill.spef $(CPE_SDC) $(LOAD)
+	$(STAGE)
+
+$(BUILD_DIR)/6_6_hold_route.odb: export ROUTE_FROM = 6_5_hold
+$(BUILD_DIR)/6_6_hold_route.odb: export ROUTE_TO = 6_6_hold_route
+$(BUILD_DIR)/6_6_hold_route.odb: flow/detail_route.tcl $(BUILD_DIR)/6_5_hold.odb $(LOAD)
+	$(ROUTE)
+
+$(BUILD_DIR)/6_7_hold_fill.odb: export FILL_FROM = 6_6_hold_route
+$(BUILD_DIR)/6_7_hold_fill.odb: export FILL_TO = 6_7_hold_fill
+$(BUILD_DIR)/6_7_hold_fill.odb: flow/fill.tcl $(BUILD_DIR)/6_6_hold_route.odb $(LOAD)
+	$(STAGE)
+
 # The final stage also writes the DEF, the netlists and the SPEF
-$(BUILD_DIR)/6_final.odb: flow/final.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(CPE_SDC) $(LOAD)
+$(BUILD_DIR)/6_final.odb: flow/final.tcl $(BUILD_DIR)/6_7_hold_fill.odb $(CPE_SDC) $(LOAD)
 	$(STAGE)
 
 # GDS: the DEF streamed by KLayout with the kit's cell layouts. The SRAM

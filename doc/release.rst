@@ -1,3 +1,58 @@
+===========
+Release 1.1
+===========
+
+Release 1.1 recovers area, so that the routed block fills the fixed core
+within the specification's 54% within a point (``make utilization``),
+with every other result of release 1.0.1 held. It is in preparation: the
+flow on main is its flow, and no commit is named for it until its release
+run passes. The RTL, testbench, constraints, outline, scan architecture
+and limits are those of release 1.0. The changes, each with its run
+record:
+
+- Scan chains are stitched before the tree exists, so hold cells stood
+  wherever a chain crossed from one clock leaf to another. After the tree
+  each chain is ordered by a walk over the clock tree, so that
+  consecutive flops share the deepest common parent and a chain crosses
+  from the later leaf to the earlier one where it can
+  (``flow/scan_reorder.tcl``; runs r16 and r22).
+- The scan enable tree keeps every buffer within the fanout limit of 16
+  (leaves of 16 flops, branches of 16 leaves), where global routing's
+  repair had split the 756 leaves of 32 flops with 1,915 buffers (run
+  r17).
+- Hold delay cells are sized to the need instead of all ``HB4xp67``, the
+  sizing checks each driver's other loads, and each stage repairs hold
+  once more afterwards (``flow/hold_cells.tcl``; run r23).
+- ``repair_design`` is barred from ``BUFx10``, ``BUFx12``, ``BUFx12f``,
+  ``BUFx16f`` and ``BUFx24`` (``flow/repeaters.tcl``); timing repair keeps
+  every size (run r24).
+- A last ECO round reads the extraction of the ECO's route and repairs
+  hold, slew and capacitance misses there, or passes the database on
+  (stages ``6_4_eco_fill.spef`` to ``6_7_hold_fill``; run r25).
+
+=================================== ============= ============= =============
+figure                              release 1.0   run r24       run r28
+                                    (run r14)
+=================================== ============= ============= =============
+hold delay cells, scan-in paths     1,266 (129.2) 38 (2.9 um2)  38 (2.9 um2)
+hold delay cells, functional paths  957 (97.7)    712 (55.9)    712 (55.9)
+fanout repair buffers               7,274 (560.1) 5,558 (433.8) 5,558 (433.8)
+wire repair buffers                 1,844 (358.0) 1,914 (275.3) 1,914 (275.3)
+cells and taps, um2                 23,947.9      23,555.5      23,555.6
+utilization, routed                 55.51%, miss  54.77%, pass  54.77%, pass
+final stage, setup at SS            +9.9 ps       +32.1 ps      +32.2 ps
+final stage, hold at SS, FF         +3.1, +1.4 ps +7.6, +0.9 ps +7.9, +0.6 ps
+handoff spread at SS                8.3 ps        not run       4.4 ps
+=================================== ============= ============= =============
+
+Run r24 took run r19's global placement through the changes to the final
+stage; run r28 took r24's filled route through the flow on main, whose
+ECO also holds release 1.0.1's handoff balancing
+(``runs/r28_flow_1_1.rst``). Release 1.0's census is that of run r14's
+database after the ECO, from run r19's record (areas in um2; its fanout
+buffers as counted at global routing). Neither run made the views, the
+pair or its checks.
+
 =============
 Release 1.0.1
 =============

@@ -14,6 +14,12 @@ set reports $build/reports
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan chains by the clock tree, before any repair
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+reorder_scan_chains $build/scan_chains.txt
+global_connect
+estimate_parasitics -placement
 report_corner_slacks $stage_corners
 
 # Repair setup on the worst endpoints

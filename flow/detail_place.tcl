@@ -23,7 +23,8 @@ foreach name {scan_en test_mode} {
 
 # Repair slew, capacitance and fanout in LVT
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN)
+source $::env(PROJECT_ROOT)/flow/repeaters.tcl
+repair_design_small_buffers 1 -slew_margin $::env(SLEW_MARGIN)
 
 # Legalize
 detailed_placement

@@ -1,6 +1,24 @@
 # Timing ECO on the routed block
-
-set stage_input $::env(BUILD_DIR)/6_1_fill.odb
+#
+# The first round (6_1_fill to 6_2_eco) repairs slew, setup and hold on the
+# main route's extraction. The last round (ECO_MODE hold, 6_4_eco_fill to
+# 6_5_hold) reads the extraction of the first round's route and repairs
+# what it shows over the limits: slew and capacitance, then hold misses to
+# HOLD_FIX_MARGIN. With none, it passes the database on with its wires, and
+# the next stages leave it as it is. The first round's route can move a
+# register's clock by several ps and lengthen a net: run r19 missed hold
+# at FF by 1.9 ps in the final stage on an endpoint that the first round's
+# extraction had put at +6.9 ps, over its margin, and slew at two pins by
+# up to 13.3 ps.
+set eco_hold_only [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) == "hold"}]
+if { $eco_hold_only } {
+  set eco_from 6_4_eco_fill
+  set eco_to 6_5_hold
+} else {
+  set eco_from 6_1_fill
+  set eco_to 6_2_eco
+}
+set stage_input $::env(BUILD_DIR)/$eco_from.odb
 set stage_corners {slow fast}
 # The constraints are read once the extracted wires are in (below)
 set stage_timing 0
@@ -58,7 +76,7 @@ if { [catch { global_route -start_incremental } error] } {
 # repairs stopped on them (RSZ-0074, run r09).
 rename_clashing_nets
 foreach corner $stage_corners {
-  read_spef -corner $corner $build/6_1_fill.spef
+  read_spef -corner $corner $build/$eco_from.spef
 }
 
 # The port budgets count from the register nearest the mean clock arrival,
@@ -165,29 +183,32 @@ set leaf_masters {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL 
   BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 puts [format "handoff spread before balancing: %.1f ps" [handoff_spread]]
-for { set pass 1 } { $pass <= 10 } { incr pass } {
-  foreach leaf [get_cells clk_handoff_leaf_*] {
-    set best [get_property $leaf ref_name]
-    set best_spread [handoff_spread]
-    foreach master $leaf_masters {
-      replace_cell $leaf $master
-      set spread [handoff_spread]
-      if { $spread < $best_spread - 0.05 } {
-        set best $master
-        set best_spread $spread
+# The last round leaves the tree as the first round's route has it
+if { !$eco_hold_only } {
+  for { set pass 1 } { $pass <= 10 } { incr pass } {
+    foreach leaf [get_cells clk_handoff_leaf_*] {
+      set best [get_property $leaf ref_name]
+      set best_spread [handoff_spread]
+      foreach master $leaf_masters {
+        replace_cell $leaf $master
+        set spread [handoff_spread]
+        if { $spread < $best_spread - 0.05 } {
+          set best $master
+          set best_spread $spread
+        }
       }
+      replace_cell $leaf $best
     }
-    replace_cell $leaf $best
+    set spread [handoff_spread]
+    puts [format "handoff balancing pass %d: spread %.1f ps" $pass $spread]
+    if { $pass > 1 && $spread >= $last_spread - 0.05 } {
+      break
+    }
+    set last_spread $spread
   }
-  set spread [handoff_spread]
-  puts [format "handoff balancing pass %d: spread %.1f ps" $pass $spread]
-  if { $pass > 1 && $spread >= $last_spread - 0.05 } {
-    break
+  foreach leaf [get_cells clk_handoff_leaf_*] {
+    puts "[get_full_name $leaf]: [get_property $leaf ref_name]"
   }
-  set last_spread $spread
-}
-foreach leaf [get_cells clk_handoff_leaf_*] {
-  puts "[get_full_name $leaf]: [get_property $leaf ref_name]"
 }
 
 # Estimate every net on its global route, then read the SPEF over it once
@@ -200,12 +221,27 @@ foreach leaf [get_cells clk_handoff_leaf_*] {
 # until the final extraction.
 estimate_parasitics -global_routing
 foreach corner $stage_corners {
-  read_spef -corner $corner $build/6_1_fill.spef
+  read_spef -corner $corner $build/$eco_from.spef
 }
 
 puts "before the ECO, on extracted wires"
 report_corner_slacks $stage_corners
 report_check_types -max_slew -max_capacitance -violators
+if { $eco_hold_only } {
+  set worst_hold [sta::worst_slack -min]
+  if { [catch { list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] } counts] } {
+    stage_fail "counting slew and capacitance violations: $counts"
+  }
+  lassign $counts slew_violations cap_violations
+  set found [format "worst hold %.1f ps, %d slew and %d capacitance violations" $worst_hold \
+    $slew_violations $cap_violations]
+  if { $worst_hold >= 0 && $slew_violations == 0 && $cap_violations == 0 } {
+    puts "on the extraction of the ECO's route, $found: the database goes on unchanged"
+    finish_stage $eco_to
+    exit
+  }
+  puts "on the extraction of the ECO's route, $found: repaired"
+}
 
 # Repair slew and capacitance, then setup and hold, and setup again
 # The hold buffers on the port paths take setup slack, so setup is repaired
@@ -223,23 +259,56 @@ report_check_types -max_slew -max_capacitance -violators
 # buffers, 68 of them port buffer nets (repeaters made in the database
 # instead, before the estimate, stopped it with EST-0005 or EST-0104).
 set eco_max_wire_length 100
+source $::env(PROJECT_ROOT)/flow/repeaters.tcl
 unset_dont_use $::env(SLVT_CELLS)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-set_dont_use $::env(HOLD_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
-  -skip_buffer_removal
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-set_dont_use $::env(HOLD_CELLS)
+# Hold: a delay cell of global routing that falls short of the margin on
+# the extracted wires first takes a larger size, which costs less area than
+# a new cell. Each new cell then takes the smallest size that leaves the
+# margin (flow/hold_cells.tcl), and the repair runs once more on what the
+# sizing left.
+source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
+proc new_hold_cells { before } {
+  set cells {}
+  foreach inst [hold_cells] {
+    if { ![dict exists $before [$inst getName]] } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+if { !$eco_hold_only } {
+  repair_design_small_buffers 0 -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  unset_dont_use $::env(HOLD_CELLS)
+  size_hold_cells [hold_cells] $::env(HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  size_hold_cells [new_hold_cells $before] $::env(HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 1
+  set_dont_use $::env(HOLD_CELLS)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  size_hold_cells [new_hold_cells $before] $::env(HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 1
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  set_dont_use $::env(HOLD_CELLS)
+} else {
+  # The last round repairs slew and capacitance, then hold to its own margin
+  repair_design_small_buffers 0 -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
+  unset_dont_use $::env(HOLD_CELLS)
+  size_hold_cells [hold_cells] $::env(HOLD_FIX_MARGIN) $::env(ECO_SETUP_MARGIN) 0
+  repair_timing -hold -hold_margin $::env(HOLD_FIX_MARGIN) -max_buffer_percent 1
+  size_hold_cells [new_hold_cells $before] $::env(HOLD_FIX_MARGIN) $::env(ECO_SETUP_MARGIN) 1
+  repair_timing -hold -hold_margin $::env(HOLD_FIX_MARGIN) -max_buffer_percent 1
+  set_dont_use $::env(HOLD_CELLS)
+}
 
 # Slew once more, since the hold buffers drive nets that the first repair
 # never saw: 5 pins over the limit at SS after run r09's ECO, all on nets
 # that it changed after its slew repair
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
+if { !$eco_hold_only } {
+  repair_design_small_buffers 0 -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
+}
 puts "after the repairs, extracted and estimated wires"
 report_corner_slacks $stage_corners
 report_check_types -max_slew -max_capacitance -violators
@@ -272,7 +341,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set changed [changed_insts $before]
-if { [catch { check_placement -verbose -report_file_name $reports/6_2_eco_check.rpt } error] } {
+if { [catch { check_placement -verbose -report_file_name $reports/${eco_to}_check.rpt } error] } {
   stage_fail "placement is not legal: $error"
 }
 global_connect
@@ -406,11 +475,11 @@ proc explain_congestion { report changed sinks } {
 # guides cost timing that the repairs did not see: with the incremental
 # route's failure forced on run r14's route, setup at SS read -8.5 ps on the
 # new global routes where the kept guides read +8.1 ps (run r18).
-file delete -force $reports/6_2_eco_congestion.rpt $reports/6_2_eco_congestion_all.rpt
+file delete -force $reports/${eco_to}_congestion.rpt $reports/${eco_to}_congestion_all.rpt
 if { [catch { global_route -end_incremental -verbose \
-    -congestion_report_file $reports/6_2_eco_congestion.rpt {*}$::env(GRT_ARGS) } error] } {
+    -congestion_report_file $reports/${eco_to}_congestion.rpt {*}$::env(GRT_ARGS) } error] } {
   puts "incremental global routing left congestion: $error"
-  explain_congestion $reports/6_2_eco_congestion.rpt $changed $moved_sink_names
+  explain_congestion $reports/${eco_to}_congestion.rpt $changed $moved_sink_names
   set rerouted 0
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -420,9 +489,9 @@ if { [catch { global_route -end_incremental -verbose \
   }
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(GRT_ADJUSTMENT)
-  if { [catch { global_route -verbose -congestion_report_file $reports/6_2_eco_congestion_all.rpt \
+  if { [catch { global_route -verbose -congestion_report_file $reports/${eco_to}_congestion_all.rpt \
       {*}$::env(GRT_ARGS) } error] } {
-    explain_congestion $reports/6_2_eco_congestion_all.rpt $changed $moved_sink_names
+    explain_congestion $reports/${eco_to}_congestion_all.rpt $changed $moved_sink_names
     stage_fail "global routing of every net: $error"
   }
   puts "WARNING: routed every signal net again after the incremental route's congestion\
@@ -451,4 +520,4 @@ if { [llength $lost] } {
 estimate_parasitics -global_routing
 report_corner_slacks $stage_corners
 
-finish_stage 6_2_eco
+finish_stage $eco_to

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics, with timing on extracted wires
 
-# The ECO's filled database, or another stage given as FINAL_FROM
-set final_from 6_4_eco_fill
+# The ECO's last filled database, or another stage given as FINAL_FROM
+set final_from 6_7_hold_fill
 if { [info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) != "" } {
   set final_from $::env(FINAL_FROM)
 }

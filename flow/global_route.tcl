@@ -38,7 +38,8 @@ report_tns -digits 1
 
 # Repair slew and capacitance, then setup and hold, on global-route wires
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN)
+source $::env(PROJECT_ROOT)/flow/repeaters.tcl
+repair_design_small_buffers 1 -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt {*}$::env(GRT_ARGS)
@@ -48,6 +49,12 @@ unset_dont_use $::env(SLVT_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS_PERCENT)
 # The delay cells (HB*, barred with the other *xp* cells) serve hold alone
 unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
+# Each new delay cell then takes the smallest size that leaves the ECO's
+# hold margin on this estimate (flow/hold_cells.tcl), and the repair runs
+# once more on what the sizing left
+source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
+size_hold_cells [hold_cells] $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) 1
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
 set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental

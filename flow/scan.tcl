@@ -327,9 +327,9 @@ close $report
 puts "wrote $build/scan_chains.txt"
 
 # Put a buffer at the centre of some loads, between them and a net
-proc buffer_loads { name source_net loads } {
-  global block buffer_master
-  set inst [odb::dbInst_create $block $buffer_master $name]
+proc buffer_loads { name master source_net loads } {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   set x 0
   set y 0
@@ -349,23 +349,36 @@ proc buffer_loads { name source_net loads } {
 
 # Buffer scan_en
 # Left as one net of 20,000 pins, its estimated wire tree stalls every
-# timing update in repair. A leaf buffer takes 32 consecutive flops of a
-# chain, and a buffer for each chain drives that chain's leaves.
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set leaf_size 32
+# timing update in repair. No buffer of the tree drives more loads than the
+# fanout limit of repair (MAX_FANOUT): a leaf buffer takes that many
+# consecutive flops of a chain, a branch buffer that many leaves, and a
+# buffer for each chain drives its branches. With leaves of 32 flops, the
+# repair on global routes, where scan_en is no longer held by case
+# analysis, split all 756 leaf nets again with 1,915 buffers (run r14).
+set leaf_master [$db findMaster BUFx2_ASAP7_75t_L]
+set branch_master [$db findMaster BUFx4_ASAP7_75t_L]
+set group_size $::env(MAX_FANOUT)
 set buffers 0
 for { set index 0 } { $index < $chain_count } { incr index } {
   set chain [lindex $chains $index]
   set leaf_inputs {}
-  for { set first 0 } { $first < [llength $chain] } { incr first $leaf_size } {
+  for { set first 0 } { $first < [llength $chain] } { incr first $group_size } {
     set loads {}
-    foreach item [lrange $chain $first [expr {$first + $leaf_size - 1}]] {
+    foreach item [lrange $chain $first [expr {$first + $group_size - 1}]] {
       lappend loads [[$block findInst [lindex $item 0]] findITerm SE]
     }
-    lappend leaf_inputs [buffer_loads scan_en_${index}_[llength $leaf_inputs] $scan_enable $loads]
+    lappend leaf_inputs [buffer_loads scan_en_${index}_[llength $leaf_inputs] $leaf_master $scan_enable $loads]
   }
-  buffer_loads scan_en_$index $scan_enable $leaf_inputs
-  incr buffers [expr {[llength $leaf_inputs] + 1}]
+  set branch_inputs {}
+  for { set first 0 } { $first < [llength $leaf_inputs] } { incr first $group_size } {
+    lappend branch_inputs [buffer_loads scan_en_${index}_b[llength $branch_inputs] $branch_master $scan_enable \
+      [lrange $leaf_inputs $first [expr {$first + $group_size - 1}]]]
+  }
+  if { [llength $branch_inputs] > $group_size } {
+    stage_fail "chain $index needs more than $group_size scan_en branches"
+  }
+  buffer_loads scan_en_$index $branch_master $scan_enable $branch_inputs
+  incr buffers [expr {[llength $leaf_inputs] + [llength $branch_inputs] + 1}]
 }
 global_connect
 puts "scan_en: $buffers buffers, $chain_count on the port"

@@ -55,8 +55,15 @@ export SLEW_MARGIN = 20
 # repair strung the issue selects of u_reference (about 160 loads each)
 # into chains of 40 buffers, which no later repair could undo: placement
 # ended at -267 ps. With 16, the same placement repaired to +6.9 ps on the
-# placement estimate (run r08).
+# placement estimate (run r08). With 32, slew repair split the same nets
+# with BUFx10 and BUFx12, and placement grew by 0.34 points (run r21).
 export MAX_FANOUT = 16
+
+# Buffers that repair_design may not use (flow/repeaters.tcl). With every
+# size free it drove long wires and heavy loads with BUFx10 to BUFx16f,
+# 320 um2 of run r19's placement; without them, placement took 0.24 points
+# less (run r24). Timing repair keeps every size.
+export REPAIR_DESIGN_DONT_USE = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*
 export CTS_REPAIR_TNS_PERCENT = 50
 
 # Clock tree and hold
@@ -76,6 +83,11 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 # The repairs estimate the wires that they create or change. The margins
 # cover that estimate against the extraction that follows.
 export ECO_SETUP_MARGIN = 10
+# The ECO's last round repairs hold misses on its route's extraction to this
+# margin in ps; with none it changes nothing. It covers what a few new cells
+# and their route move, where the first round's margin (HOLD_MARGIN) covers
+# the route of all its changes.
+export HOLD_FIX_MARGIN = 2
 export ECO_SLEW_MARGIN = 10
 
 # The ECO's incremental global route keeps no share of the tracks that the

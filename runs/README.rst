@@ -35,6 +35,7 @@ r23  hold cells sized to the need    ECO        +22.7   0       +0.5    0       
 r24  repair buffers to BUFx8, r22-25 final      +32.1   0       +0.9    0        0       23,556
 r25  last ECO round on r19's route   ECO        +20.8   0       +2.2    0        not run
 r26  r20's route, ECO of 3dba6fd     final      +13.9   0       +0.8    0        0       23,946
+r28  release 1.1's flow, r24's route final      +32.2   0       +0.6    0        0       23,556
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -79,4 +80,8 @@ commit ``3dba6fd`` to the final stage, the clock report and ``signoff
 run --only``; their slacks are the final stage's and their area the
 cells and taps. r25 took run r19's filled ECO route through a last ECO
 round to its global routes; its slacks are that round's after its
-repairs.
+repairs. r28 took run r24's filled route
+through the ECO of release 1.1's flow (the handoff balancing of commit
+``3dba6fd`` merged in), its route, the last ECO round, the final stage
+and the block's own checks; its slacks are the final stage's, its DRC the
+router's count and its area the cells and taps.

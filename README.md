@@ -50,6 +50,17 @@ setup +13.9 ps and hold +0.8 ps at FF in the final stage (run r26,
 `runs/r26_handoff_balance.rst`). Release 1.0.1 has no release run yet,
 so the table below still gives release 1.0's figures.
 
+The flow on main is release 1.1's, which has no release run yet
+(`doc/release.rst`): the two scan patches of runs r16 and r17, the chains
+ordered by a walk over the clock tree (r22), hold delay cells sized to
+the need (r23), `repair_design` barred from buffers above `BUFx8` (r24)
+and a last ECO round on the extraction of the ECO's route (r25), on top
+of release 1.0.1's flow. Run r28 (`runs/r28_flow_1_1.rst`) took run r24's
+filled route through this flow's ECO to the final stage: 54.77% of the
+core, where `make utilization` passes, setup +32.2 ps and hold +0.6 ps at
+FF in the final stage, and the clock report (handoff spread 4.4 ps at SS)
+and pin-offset check pass.
+
 ## Targets and results
 
 Figures come from run r14 (`runs/r14_release.rst`), the release run of
@@ -135,9 +146,11 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   buffers above `BUFx8` (r24, 0.24 points at placement), and a last ECO
   round that repairs what the extraction of the ECO's route shows over
   the limits (r25, which on r19's route mended its -1.9 ps at FF and its
-  two slew pins, and on r24's route found nothing to repair). No
-  `signoff` run, clock report, views or pair were made on the candidate,
-  and it is not on main: release 1.1 needs its build and release run.
+  two slew pins, and on r24's route found nothing to repair). These
+  changes are now main's flow; run r28 took r24's route through it with
+  the handoff balancing of release 1.0.1 (54.77%, clock report and
+  pin offsets pass). No views or pair were made on it, and release 1.1
+  needs its release run from a clean checkout.
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
@@ -197,7 +210,7 @@ the block's report. Logs are in `build/logs`. Its parts:
 | target | what it does |
 |---|---|
 | `make place`, `cts`, `repair`, `grt`, `route`, `fill` | the block's stages, each saving a database in `build/cpe` |
-| `make eco` | extraction of the routed block in a session of its own, the constraints read after the SPEF, a stray clock sink moved to a leaf and the handoff leaves balanced, repair of slew (with no buffer driving more than 100 um of wire), setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets on the tracks that the kept wires leave free (should it leave congestion, the congested gcells are printed and every net is routed again, with a warning), a detailed route of every signal net along the guides, and fill (`6_1_fill.spef`, `6_2_eco` to `6_4_eco_fill`) |
+| `make eco` | extraction of the routed block in a session of its own, the constraints read after the SPEF, a stray clock sink moved to a leaf and the handoff leaves balanced, repair of slew (with no buffer driving more than 100 um of wire), setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets on the tracks that the kept wires leave free (should it leave congestion, the congested gcells are printed and every net is routed again, with a warning), a detailed route of every signal net along the guides, and fill; then a last round on the extraction of that route, which repairs hold, slew and capacitance misses if there are any and routes them, or passes the database on (`6_1_fill.spef`, `6_2_eco` to `6_7_hold_fill`) |
 | `make final`, `gds` | final database, DEF, netlists and SPEF from the ECO, timed on its own extraction; GDS |
 | `make views` | abstract LEF (each M7 supply strap as 5.4 um segments), Liberty at SS, TT and FF with an early view of each for min analysis (one session a corner, operating conditions named for the corner), netlist, SPEF, GDS, stand-alone SDC of each mode and a manifest in `build/views` |
 | `make pair-gds` | the pair's stages in `build/cpe_pair`, on the block's views |
