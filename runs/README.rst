@@ -84,4 +84,6 @@ repairs. r28 took run r24's filled route
 through the ECO of release 1.1's flow (the handoff balancing of commit
 ``3dba6fd`` merged in), its route, the last ECO round, the final stage
 and the block's own checks; its slacks are the final stage's, its DRC the
-router's count and its area the cells and taps.
+router's count and its area the cells and taps. Its ``signoff`` run was
+cut off by the machine's shutdown after 20 checks had passed, so it gave
+no verdict.

@@ -67,11 +67,24 @@ the final database is byte for byte ``r24_cpe_final.png``.
 Hold at FF in the final stage, +0.6 ps, is the flow's own timing on its
 extraction; it stands 0.8 ps under release 1.0's figure at sign-off.
 
+``signoff``
+===========
+
+``signoff run signoff/cpe.toml -j 6`` with its own ``--out`` ran beside
+release run r27 and was cut off with it when the machine was shut down,
+2 h 30 min in. Its checks that had ended passed: lock, size, structure,
+bench, design, placement, coverage, equiv, crossings, lvs, gatesim,
+mutants, drc (1,344 s), power, rtl, grid, electrical, parasitics, slack
+(2,402 s) and corners. The checks constrained, exceptions, clocks, sdc,
+macros, routing, ir and goals had not ended, gave no verdict, and count
+as not run. The run wrote no summary, so the block has no SIGNOFF PASS
+from this run. The build folder went with the machine.
+
 Not run
 =======
 
-The block's ``signoff`` run had not ended when this record was written.
-The views, the Liberty, stand-alone SDC and pair checks, the pair's
+The own scan and reset simulations of the netlist (``make scan-sim``,
+``make reset-sim-netlist``) were not run on this block. The views, the Liberty, stand-alone SDC and pair checks, the pair's
 layout and ``signoff`` of ``cpe_pair`` were not run on this block; release
 1.1's release run, one ``make signoff`` from a clean checkout, makes them. This run's
 synthesis, floorplan and global placement are run r19's, made by the
