@@ -20,7 +20,7 @@ LOAD = flow/load.tcl flow/settings.mk
 
 all: place
 
-.PHONY: all synth floorplan scan gpl place cts repair grt route fill eco final gds views view-files liberty-check pin-offsets utilization signoff clock-report handoff-sdc-check tcl digest check-floorplan test-floorplan-check ci-place pictures \
+.PHONY: all synth floorplan scan gpl place cts repair grt route fill eco final gds views view-files liberty-check pin-offsets utilization signoff clock-report handoff-sdc-check tcl digest census check-floorplan test-floorplan-check ci-place pictures \
   clean-layout clean
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -355,6 +355,12 @@ digest:
 	  echo "$$(basename $$db)"; \
 	  DIGEST_DB=$$db DIGEST_WORK=$(BUILD_DIR)/digest $(OPENROAD) scripts/db_digest.tcl 2>&1 | grep '^digest' || exit 1; \
 	done
+
+# Census of a stage database by class (hold delay cells on scan-in and
+# functional paths, repair buffers, cells and taps): make census STAGE_DB=5_1_grt
+STAGE_DB ?= 6_final
+census:
+	CHECK_DB=$(BUILD_DIR)/$(STAGE_DB).odb $(OPENROAD) scripts/census.tcl
 
 # Run a Tcl script in OpenROAD with the flow's settings: make tcl SCRIPT=...
 tcl:

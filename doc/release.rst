@@ -94,7 +94,12 @@ a check that release 1.0 passed, and the run was stopped during the
 block's ``signoff`` run. Commit ``3dba6fd`` balances the leaves anew; its
 run on run r20's route is run r26 (``runs/r26_handoff_balance.rst``).
 The release run is to be made again from a clean checkout, so the
-figures below are still those of release 1.0. The new ECO's run on run
+figures below are still those of release 1.0. Two release runs of commit
+``de4c815`` did not end: run r27 was cut off in the ECO when its machine
+was shut down, and run r29 (``runs/r29_release_attempt.rst``) was
+stopped after global routing, which repeated run r20's figures, because
+on its machine the whole ``make signoff`` would have taken about 9 hours,
+more than a session on such a machine lasts. The new ECO's run on run
 r14's global routes, through ``signoff``'s routing, DRC, LVS, slack and
 electrical checks, is in ``runs/r18_eco_route.rst``.
 

@@ -36,6 +36,7 @@ r24  repair buffers to BUFx8, r22-25 final      +32.1   0       +0.9    0       
 r25  last ECO round on r19's route   ECO        +20.8   0       +2.2    0        not run
 r26  r20's route, ECO of 3dba6fd     final      +13.9   0       +0.8    0        0       23,946
 r28  release 1.1's flow, r24's route final      +32.2   0       +0.6    0        0       23,556
+r29  release run of de4c815, stopped global rt. +20.3   0       -0.1    0        not run
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -86,4 +87,6 @@ through the ECO of release 1.1's flow (the handoff balancing of commit
 and the block's own checks; its slacks are the final stage's, its DRC the
 router's count and its area the cells and taps. Its ``signoff`` run was
 cut off by the machine's shutdown after 20 checks had passed, so it gave
-no verdict.
+no verdict. r29 was the release run of release 1.0.1, stopped after its
+global routing since it could not end within the session; its slacks are
+that stage's on its estimate.

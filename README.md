@@ -48,7 +48,12 @@ Commit `3dba6fd` balances the leaves in passes over a wider set of
 sizes; on run r20's route it gave 7.3, 5.3 and 4.5 ps at SS, TT and FF,
 setup +13.9 ps and hold +0.8 ps at FF in the final stage (run r26,
 `runs/r26_handoff_balance.rst`). Release 1.0.1 has no release run yet,
-so the table below still gives release 1.0's figures.
+so the table below still gives release 1.0's figures. Its release run was
+started twice from a clean clone of commit `de4c815`: run r27 was cut off
+in the ECO when its machine was shut down, and run r29 was stopped after
+global routing, whose figures repeat run r20's, because on its machine
+the whole `make signoff` would take about 9 h, longer than a session on
+this kind of machine lasts (`runs/r29_release_attempt.rst`).
 
 The flow on main is release 1.1's, which has no release run yet
 (`doc/release.rst`): the two scan patches of runs r16 and r17, the chains
@@ -103,8 +108,12 @@ digit. Bench, coverage and mutant figures hold for the RTL of this commit
 
 - **Release 1.0.1's release run** has not been made: one `make signoff`
   with `--record` and `--release` at both levels from a clean checkout of
-  main. The first attempt, run r20, failed the clock check and was
-  stopped; the fix is commit `3dba6fd`, shown on r20's route in run r26.
+  commit `de4c815`. The first attempt, run r20, failed the clock check and
+  was stopped; the fix is commit `3dba6fd`, shown on r20's route in run
+  r26. Run r27 was cut off by its machine's shutdown, and run r29 was
+  stopped after global routing: on machines as slow as r20's and r29's,
+  the whole `make signoff` takes about 9 h (run r14 took 6.4 h), more than
+  a session on such a machine lasts.
 - **A clean build on another machine** left run r14 at global routing
   (hold at FF -1.5 ps against -1.4) for a cause that was not found: this
   machine repeats r14 at every stage from r14's inputs (run r18). When
@@ -222,6 +231,7 @@ the block's report. Logs are in `build/logs`. Its parts:
 | `make reset-sim`, `reset-sim-netlist` | four-state reset simulation in Icarus, on the RTL and on the final netlist with the kit's cell models |
 | `make pair-flat-timing` | both copies' netlists and parasitics with the pair's, timed flat at SS and FF, with the copies' crossing constraints and the lower copy's clock 80 ps early and late |
 | `make column-sim` | four RTL copies and a wrap store, 8 rows of 24 CTUs, outside CI |
+| `make census STAGE_DB=5_1_grt` | a report, not a check: hold delay cells on scan-in and on functional paths, repair buffers by kind, cells and taps and the utilization of a stage database (`scripts/census.tcl`) |
 
 The own checks each have a test that is seen to fail on a bad input
 (`tests/*_check.sh`, `tests/liberty_check.sh`, `make test-scan-sim`,
