@@ -50,7 +50,11 @@ $(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
 	grep -q ICGx1_ASAP7_75t_R $(ORFS_RESULTS)/1_2_yosys.v || { echo "FAIL: the clock gate did not survive synthesis"; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
-# Layout stages, each a fresh OpenROAD session
+# Layout stages, each a fresh OpenROAD session. A stage's own settings are
+# private: make gives a target's exported variables to its prerequisites,
+# and from a clean build folder the first ECO round (6_2_eco) then ran with
+# the last round's ECO_MODE and stopped on a database that did not exist
+# yet (run r30).
 STAGE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && $(TIMED) $(OPENROAD) $< 2>&1 | tee $(BUILD_DIR)/logs/$(basename $(notdir $@)).log
 
 $(BUILD_DIR)/2_1_floorplan.odb: flow/floorplan.tcl $(BUILD_DIR)/1_synth.v $(LOAD)
@@ -87,13 +91,13 @@ $(BUILD_DIR)/5_1_grt.odb: flow/global_route.tcl $(BUILD_DIR)/4_2_repair.odb $(CP
 export ROUTE_CORES ?= 12
 ROUTE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && NUM_CORES=$(ROUTE_CORES) $(TIMED) \
   openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/$(basename $(notdir $@)).log
-$(BUILD_DIR)/5_2_route.odb: export ROUTE_FROM = 5_1_grt
-$(BUILD_DIR)/5_2_route.odb: export ROUTE_TO = 5_2_route
+$(BUILD_DIR)/5_2_route.odb: private export ROUTE_FROM = 5_1_grt
+$(BUILD_DIR)/5_2_route.odb: private export ROUTE_TO = 5_2_route
 $(BUILD_DIR)/5_2_route.odb: flow/detail_route.tcl $(BUILD_DIR)/5_1_grt.odb $(LOAD)
 	$(ROUTE)
 
-$(BUILD_DIR)/6_1_fill.odb: export FILL_FROM = 5_2_route
-$(BUILD_DIR)/6_1_fill.odb: export FILL_TO = 6_1_fill
+$(BUILD_DIR)/6_1_fill.odb: private export FILL_FROM = 5_2_route
+$(BUILD_DIR)/6_1_fill.odb: private export FILL_TO = 6_1_fill
 $(BUILD_DIR)/6_1_fill.odb: flow/fill.tcl $(BUILD_DIR)/5_2_route.odb $(LOAD)
 	$(STAGE)
 
@@ -102,36 +106,37 @@ $(BUILD_DIR)/6_1_fill.odb: flow/fill.tcl $(BUILD_DIR)/5_2_route.odb $(LOAD)
 $(BUILD_DIR)/6_1_fill.spef: flow/extract.tcl $(BUILD_DIR)/6_1_fill.odb $(LOAD)
 	mkdir -p $(BUILD_DIR)/logs && $(TIMED) $(OPENROAD) $< 2>&1 | tee $(BUILD_DIR)/logs/6_1_extract.log
 
+$(BUILD_DIR)/6_2_eco.odb: private export ECO_MODE = first
 $(BUILD_DIR)/6_2_eco.odb: flow/eco.tcl $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/6_1_fill.spef $(CPE_SDC) $(LOAD)
 	$(STAGE)
 
-$(BUILD_DIR)/6_3_eco_route.odb: export ROUTE_FROM = 6_2_eco
-$(BUILD_DIR)/6_3_eco_route.odb: export ROUTE_TO = 6_3_eco_route
+$(BUILD_DIR)/6_3_eco_route.odb: private export ROUTE_FROM = 6_2_eco
+$(BUILD_DIR)/6_3_eco_route.odb: private export ROUTE_TO = 6_3_eco_route
 $(BUILD_DIR)/6_3_eco_route.odb: flow/detail_route.tcl $(BUILD_DIR)/6_2_eco.odb $(LOAD)
 	$(ROUTE)
 
-$(BUILD_DIR)/6_4_eco_fill.odb: export FILL_FROM = 6_3_eco_route
-$(BUILD_DIR)/6_4_eco_fill.odb: export FILL_TO = 6_4_eco_fill
+$(BUILD_DIR)/6_4_eco_fill.odb: private export FILL_FROM = 6_3_eco_route
+$(BUILD_DIR)/6_4_eco_fill.odb: private export FILL_TO = 6_4_eco_fill
 $(BUILD_DIR)/6_4_eco_fill.odb: flow/fill.tcl $(BUILD_DIR)/6_3_eco_route.odb $(LOAD)
 	$(STAGE)
 
 # The ECO's last round: hold misses on the extraction of its route, if any,
 # repaired and routed again (flow/eco.tcl, ECO_MODE hold)
-$(BUILD_DIR)/6_4_eco_fill.spef: export EXTRACT_FROM = 6_4_eco_fill
+$(BUILD_DIR)/6_4_eco_fill.spef: private export EXTRACT_FROM = 6_4_eco_fill
 $(BUILD_DIR)/6_4_eco_fill.spef: flow/extract.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(LOAD)
 	mkdir -p $(BUILD_DIR)/logs && $(TIMED) $(OPENROAD) $< 2>&1 | tee $(BUILD_DIR)/logs/6_4_extract.log
 
-$(BUILD_DIR)/6_5_hold.odb: export ECO_MODE = hold
+$(BUILD_DIR)/6_5_hold.odb: private export ECO_MODE = hold
 $(BUILD_DIR)/6_5_hold.odb: flow/eco.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(BUILD_DIR)/6_4_eco_fill.spef $(CPE_SDC) $(LOAD)
 	$(STAGE)
 
-$(BUILD_DIR)/6_6_hold_route.odb: export ROUTE_FROM = 6_5_hold
-$(BUILD_DIR)/6_6_hold_route.odb: export ROUTE_TO = 6_6_hold_route
+$(BUILD_DIR)/6_6_hold_route.odb: private export ROUTE_FROM = 6_5_hold
+$(BUILD_DIR)/6_6_hold_route.odb: private export ROUTE_TO = 6_6_hold_route
 $(BUILD_DIR)/6_6_hold_route.odb: flow/detail_route.tcl $(BUILD_DIR)/6_5_hold.odb $(LOAD)
 	$(ROUTE)
 
-$(BUILD_DIR)/6_7_hold_fill.odb: export FILL_FROM = 6_6_hold_route
-$(BUILD_DIR)/6_7_hold_fill.odb: export FILL_TO = 6_7_hold_fill
+$(BUILD_DIR)/6_7_hold_fill.odb: private export FILL_FROM = 6_6_hold_route
+$(BUILD_DIR)/6_7_hold_fill.odb: private export FILL_TO = 6_7_hold_fill
 $(BUILD_DIR)/6_7_hold_fill.odb: flow/fill.tcl $(BUILD_DIR)/6_6_hold_route.odb $(LOAD)
 	$(STAGE)
 

@@ -3,9 +3,9 @@
 CI_DIR := $(PROJECT_ROOT)/build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-model ci-cpe ci-pair ci-layout ci-sim pair-synth
+.PHONY: ci ci-model ci-cpe ci-pair ci-layout ci-sim ci-flow pair-synth
 
-ci: ci-model ci-cpe ci-pair ci-layout ci-sim
+ci: ci-model ci-cpe ci-pair ci-layout ci-sim ci-flow
 	@echo "CI: all checks passed"
 
 # Reference model self-check, and the committed cases against a fresh run
@@ -43,3 +43,15 @@ ci-layout: ci-model
 ci-sim: ci-model
 	$(MAKE) reset-sim test-reset-sim test-reset-sim-netlist
 	tests/split_pins_check.sh
+
+# The settings that make gives each stage from the global routes to the
+# final database, and the check's test: with the stages' settings no longer
+# private, and no ECO_MODE of the first ECO round, it must fail
+ci-flow:
+	tests/stage_env_check.sh
+	mkdir -p $(CI_DIR)
+	sed -e 's/private export/export/' -e '/ECO_MODE = first/d' Makefile > $(CI_DIR)/Makefile.inherit
+	tests/stage_env_check.sh $(CI_DIR)/Makefile.inherit > $(CI_DIR)/stage_env_inherit.log 2>&1; \
+	  status=$$?; grep -q "FAIL: the stages above got other settings" $(CI_DIR)/stage_env_inherit.log && [ $$status -eq 1 ] \
+	  || { cat $(CI_DIR)/stage_env_inherit.log; echo "FAIL: the stage settings check passed on inherited settings"; exit 1; }
+	@echo "stage settings check: failed on inherited settings, as it should"

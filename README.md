@@ -199,10 +199,13 @@ on `cpe`, `lock,design,bench,mutants` on `cpe_pair` and `--early` on the
 pair's netlist, the flow of `cpe` through global placement with its own
 checks, the floorplan, scan and pin-offset checks (each also on a bad
 input), `signoff run --early` on the placed database, the reset
-simulation of the RTL with the bad inputs of both its modes, and the test
-of the abstract's strap segments. It took 24 minutes in a clean clone with
-an empty HOME, beside runs r18 and r19 (commit `c51e898`, whose code this
-commit keeps).
+simulation of the RTL with the bad inputs of both its modes, the test
+of the abstract's strap segments, and the settings that make gives each
+stage from the global routes to the final database, with a stand-in for
+OpenROAD (`tests/stage_env_check.sh`, also on a Makefile whose stage
+settings reach other stages, where it must fail). It took 36 minutes in a
+clean clone with an empty HOME at `nice -n 19` beside two layout runs
+(commit `8403249`, before the stage settings check).
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
 `signoff` on each and the project's own checks (`SIGNOFF_RUN=r14` names
@@ -211,7 +214,8 @@ the run in the views' manifest, and `SIGNOFF_ARGS=--record` reaches both
 the record, and `SIGNOFF_RELEASE=1` adds each level's release run into
 `build/release` once that level's own run has ended). With the release
 runs it took 6.4 hours on 15 cores in run r14, 4.9 of them to the
-end of the block's `signoff` run. Once the block's GDS stands, its `signoff` run (12 jobs) goes on beside the views, the pair's
+end of the block's `signoff` run; on the slower machines of runs r20 and
+r29 it would take about 9 hours (`runs/r29_release_attempt.rst`). Once the block's GDS stands, its `signoff` run (12 jobs) goes on beside the views, the pair's
 layout and the checks that read only the block; the pair's `signoff` run
 (14 jobs) starts when the block's has ended, since its levels check reads
 the block's report. Logs are in `build/logs`. Its parts:
