@@ -30,28 +30,37 @@ record:
   hold, slew and capacitance misses there, or passes the database on
   (stages ``6_4_eco_fill.spef`` to ``6_7_hold_fill``; run r25).
 
-=================================== ============= ============= =============
-figure                              release 1.0   run r24       run r28
+=================================== ============= ============= ============= =============
+figure                              release 1.0   run r24       run r28       run r30
                                     (run r14)
-=================================== ============= ============= =============
-hold delay cells, scan-in paths     1,266 (129.2) 38 (2.9 um2)  38 (2.9 um2)
-hold delay cells, functional paths  957 (97.7)    712 (55.9)    712 (55.9)
-fanout repair buffers               7,274 (560.1) 5,558 (433.8) 5,558 (433.8)
-wire repair buffers                 1,844 (358.0) 1,914 (275.3) 1,914 (275.3)
-cells and taps, um2                 23,947.9      23,555.5      23,555.6
-utilization, routed                 55.51%, miss  54.77%, pass  54.77%, pass
-final stage, setup at SS            +9.9 ps       +32.1 ps      +32.2 ps
-final stage, hold at SS, FF         +3.1, +1.4 ps +7.6, +0.9 ps +7.9, +0.6 ps
-handoff spread at SS                8.3 ps        not run       4.4 ps
-=================================== ============= ============= =============
+=================================== ============= ============= ============= =============
+hold delay cells, scan-in paths     1,266 (129.2) 38 (2.9 um2)  38 (2.9 um2)  40 (3.0 um2)
+hold delay cells, functional paths  957 (97.7)    712 (55.9)    712 (55.9)    702 (55.8)
+fanout repair buffers               7,274 (560.1) 5,558 (433.8) 5,558 (433.8) 5,558 (433.8)
+wire repair buffers                 1,844 (358.0) 1,914 (275.3) 1,914 (275.3) 1,919 (275.9)
+cells and taps, um2                 23,947.9      23,555.5      23,555.6      23,556.2
+utilization, routed                 55.51%, miss  54.77%, pass  54.77%, pass  54.77%, pass
+final stage, setup at SS            +9.9 ps       +32.1 ps      +32.2 ps      +22.0 ps
+final stage, hold at SS, FF         +3.1, +1.4 ps +7.6, +0.9 ps +7.9, +0.6 ps +6.6, +2.1 ps
+handoff spread at SS                8.3 ps        not run       4.4 ps        3.7 ps
+=================================== ============= ============= ============= =============
 
 Run r24 took run r19's global placement through the changes to the final
 stage; run r28 took r24's filled route through the flow on main, whose
 ECO also holds release 1.0.1's handoff balancing
 (``runs/r28_flow_1_1.rst``). Release 1.0's census is that of run r14's
 database after the ECO, from run r19's record (areas in um2; its fanout
-buffers as counted at global routing). Neither run made the views, the
-pair or its checks.
+buffers as counted at global routing). Neither run r24 nor r28 made the
+views, the pair or its checks. Run r30 (``runs/r30_flow_1_1_clean.rst``)
+built the flow from a clean checkout: it stopped in the ECO on a fault of
+the Makefile (the last ECO round's ``ECO_MODE`` reached the first round),
+which commit ``1872d73`` fixes, and from there reached the GDS; there the
+last ECO round repaired a hold miss of 0.5 ps and one slew pin, where on
+run r24's route it had found nothing. The own checks that had ended passed, and its
+block ``signoff`` run had passed 20 checks with 8 still running when it
+was last read. On that machine the build took 5.4 hours to the GDS, so
+the release run of release 1.1 needs a faster machine or a shorter flow
+(the ECO's two full detailed routes took 1.3 hours of it).
 
 =============
 Release 1.0.1

@@ -37,6 +37,7 @@ r25  last ECO round on r19's route   ECO        +20.8   0       +2.2    0       
 r26  r20's route, ECO of 3dba6fd     final      +13.9   0       +0.8    0        0       23,946
 r28  release 1.1's flow, r24's route final      +32.2   0       +0.6    0        0       23,556
 r29  release run of de4c815, stopped global rt. +20.3   0       -0.1    0        not run
+r30  release 1.1's flow, clean build final      +22.0   0       +2.1    0        0       23,556
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -89,4 +90,7 @@ router's count and its area the cells and taps. Its ``signoff`` run was
 cut off by the machine's shutdown after 20 checks had passed, so it gave
 no verdict. r29 was the release run of release 1.0.1, stopped after its
 global routing since it could not end within the session; its slacks are
-that stage's on its estimate.
+that stage's on its estimate. r30 built release 1.1's flow from a clean
+checkout (with the Makefile of commit ``1872d73``) to GDS, its own checks
+and a ``signoff`` run; its slacks are the final stage's, its DRC the
+router's count and its area the cells and taps.

@@ -64,7 +64,17 @@ of release 1.0.1's flow. Run r28 (`runs/r28_flow_1_1.rst`) took run r24's
 filled route through this flow's ECO to the final stage: 54.77% of the
 core, where `make utilization` passes, setup +32.2 ps and hold +0.6 ps at
 FF in the final stage, and the clock report (handoff spread 4.4 ps at SS)
-and pin-offset check pass.
+and pin-offset check pass. Run r30 (`runs/r30_flow_1_1_clean.rst`) built
+this flow from a clean checkout. It first stopped in the ECO, where make
+had handed the last ECO round's setting to the first round; commit
+`1872d73` keeps each stage's settings to its own target, and CI now checks
+them. From there it reached the GDS: 54.77%, setup +22.0 ps and hold
++2.1 ps at FF in the final stage, and the clock report, pin offsets and
+utilization pass, as do the scan flush, the reset simulations and the
+Liberty check. Its block `signoff` run had passed 20 checks (slack,
+electrical, DRC and LVS among them) when it was last read, 73 minutes
+in, with 8 still running; the end of the session stops it, so it has no
+verdict.
 
 ## Targets and results
 
@@ -158,8 +168,11 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   two slew pins, and on r24's route found nothing to repair). These
   changes are now main's flow; run r28 took r24's route through it with
   the handoff balancing of release 1.0.1 (54.77%, clock report and
-  pin offsets pass). No views or pair were made on it, and release 1.1
-  needs its release run from a clean checkout.
+  pin offsets pass), and run r30 built it from a clean checkout to
+  54.77% again (20 `signoff` checks passed, 8 had not ended). Release 1.1 needs its release run from a clean
+  checkout; on the machine of runs r29 and r30 that build took 5.4 h to
+  the GDS, three full detailed routes among them, so its release run
+  would not end within a session there.
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
