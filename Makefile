@@ -89,8 +89,16 @@ $(BUILD_DIR)/5_1_grt.odb: flow/global_route.tcl $(BUILD_DIR)/4_2_repair.odb $(CP
 
 # Detailed routing runs at its own thread count, the longest stage
 export ROUTE_CORES ?= 12
-ROUTE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && NUM_CORES=$(ROUTE_CORES) $(TIMED) \
-  openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/$(basename $(notdir $@)).log
+ROUTE_RUN = NUM_CORES=$(ROUTE_CORES) $(TIMED) openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl
+ROUTE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && \
+  ROUTE_FULL=0 $(ROUTE_RUN) 2>&1 | tee $(BUILD_DIR)/logs/$(basename $(notdir $@)).log
+# The last ECO round's route keeps the wires of the nets that it leaves
+# alone. Should that route stop, the stage routes every signal net again
+# from the same database and says so in its log.
+ECO_ROUTE_STAGE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && \
+  { ROUTE_FULL=$(if $(filter full,$(ECO_ROUTE)),1,0) $(ROUTE_RUN) 2>&1 | tee $(BUILD_DIR)/logs/$(basename $(notdir $@)).log || \
+    { echo "WARNING: the incremental route stopped: routing every signal net again"; \
+      ROUTE_FULL=1 $(ROUTE_RUN) 2>&1 | tee $(BUILD_DIR)/logs/$(basename $(notdir $@))_full.log; }; }
 $(BUILD_DIR)/5_2_route.odb: private export ROUTE_FROM = 5_1_grt
 $(BUILD_DIR)/5_2_route.odb: private export ROUTE_TO = 5_2_route
 $(BUILD_DIR)/5_2_route.odb: flow/detail_route.tcl $(BUILD_DIR)/5_1_grt.odb $(LOAD)
@@ -133,7 +141,7 @@ $(BUILD_DIR)/6_5_hold.odb: flow/eco.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(BUILD_DI
 $(BUILD_DIR)/6_6_hold_route.odb: private export ROUTE_FROM = 6_5_hold
 $(BUILD_DIR)/6_6_hold_route.odb: private export ROUTE_TO = 6_6_hold_route
 $(BUILD_DIR)/6_6_hold_route.odb: flow/detail_route.tcl $(BUILD_DIR)/6_5_hold.odb $(LOAD)
-	$(ROUTE)
+	$(ECO_ROUTE_STAGE)
 
 $(BUILD_DIR)/6_7_hold_fill.odb: private export FILL_FROM = 6_6_hold_route
 $(BUILD_DIR)/6_7_hold_fill.odb: private export FILL_TO = 6_7_hold_fill

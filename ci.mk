@@ -45,8 +45,9 @@ ci-sim: ci-model
 	tests/split_pins_check.sh
 
 # The settings that make gives each stage from the global routes to the
-# final database, and the check's test: with the stages' settings no longer
-# private, and no ECO_MODE of the first ECO round, it must fail
+# final database, and the check's tests: with the stages' settings no longer
+# private, and no ECO_MODE of the first ECO round, it must fail, and so it
+# must when an ECO round's route has no full route to fall back on
 ci-flow:
 	tests/stage_env_check.sh
 	mkdir -p $(CI_DIR)
@@ -55,3 +56,8 @@ ci-flow:
 	  status=$$?; grep -q "FAIL: the stages above got other settings" $(CI_DIR)/stage_env_inherit.log && [ $$status -eq 1 ] \
 	  || { cat $(CI_DIR)/stage_env_inherit.log; echo "FAIL: the stage settings check passed on inherited settings"; exit 1; }
 	@echo "stage settings check: failed on inherited settings, as it should"
+	sed -e 's/\$$(ECO_ROUTE_STAGE)/$$(ROUTE)/' Makefile > $(CI_DIR)/Makefile.nofallback
+	tests/stage_env_check.sh $(CI_DIR)/Makefile.nofallback > $(CI_DIR)/stage_env_nofallback.log 2>&1; \
+	  status=$$?; grep -q "FAIL: make stopped" $(CI_DIR)/stage_env_nofallback.log && [ $$status -eq 1 ] \
+	  || { cat $(CI_DIR)/stage_env_nofallback.log; echo "FAIL: the stage settings check passed without the ECO route's fallback"; exit 1; }
+	@echo "stage settings check: failed without the ECO route's fallback, as it should"

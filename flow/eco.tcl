@@ -75,6 +75,26 @@ if { [catch { global_route -start_incremental } error] } {
 # this one, it left three nets' global routes short of a pin, and the
 # repairs stopped on them (RSZ-0074, run r09).
 rename_clashing_nets
+
+# Record the pins of each routed signal net, so that the detailed route can
+# keep the wires of the nets that the ECO leaves alone
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+puts "[dict size $pins_before] routed signal nets recorded"
 foreach corner $stage_corners {
   read_spef -corner $corner $build/$eco_from.spef
 }
@@ -498,14 +518,43 @@ if { [catch { global_route -end_incremental -verbose \
     ($rerouted nets had wires); the repairs saw the kept guides"
 }
 
-# Remove every signal wire, so that the next stage routes the whole block in
-# detail along the guides. An incremental detailed route in a new session
-# broke the connectivity of untouched nets and crashed (run r07).
+# Remove the wires that the next stage routes again. The first round
+# changes cells all over the block (557 added and 37 resized in run r30),
+# so it removes every signal wire and the next stage routes the whole
+# block in detail along the guides. With the wires of unchanged nets kept
+# there, the route stopped on a pin without an access point (DRT-1231),
+# and taking off the wires near the 2,361 changed nets as well left almost
+# none to keep (run r32). The last round (ECO_ROUTE incremental) removes
+# only the wires of the nets that it changed, a net whose pins differ from
+# before or that reaches a new, resized or moved cell, and its route takes
+# more off around them (flow/detail_route.tcl). In run r32 the
+# incremental global route had already removed the wires of every net
+# that it rerouted, and this found none left.
+set full [expr {!$eco_hold_only || $::env(ECO_ROUTE) == "full"}]
+set kept 0
+set removed_wires 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set touched [expr {$full || ![dict exists $pins_before [$net getName]] ||
+    [dict get $pins_before [$net getName]] != [net_pins $net]}]
+  if { !$touched } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+  }
+  if { $touched } {
     odb::dbWire_destroy [$net getWire]
+    incr removed_wires
+  } else {
+    incr kept
   }
 }
+puts "wires removed from $removed_wires nets, kept on $kept"
 set lost {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&

@@ -103,3 +103,13 @@ export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 # repair_design and released for repair_timing.
 export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *_ASAP7_75t_R
 export SLVT_CELLS = *_ASAP7_75t_SL
+
+# The last ECO round's detailed route: incremental keeps the wires of the
+# nets that the round leaves alone, full routes every signal net again
+export ECO_ROUTE ?= incremental
+# The last ECO round's route also routes again every net on a cell within
+# this distance in um, in x and in y, of a pin of an unrouted net; 0 keeps
+# all other wires but those on macro pins (flow/detail_route.tcl; at 4 um
+# the final stage of run r32 read hold -1.1 ps at FF)
+ECO_CLEAR_UM ?= 0
+export ECO_CLEAR_UM
