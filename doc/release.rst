@@ -29,21 +29,26 @@ record:
 - A last ECO round reads the extraction of the ECO's route and repairs
   hold, slew and capacitance misses there, or passes the database on
   (stages ``6_4_eco_fill.spef`` to ``6_7_hold_fill``; run r25).
+- The last ECO round's detailed route keeps the wires of the nets that
+  the round leaves alone and routes again only the changed nets and the
+  nets on macro pins; should it stop, the stage routes every signal net
+  (``ECO_ROUTE``; run r32). This changes no repair, only the time and the
+  wires of that route.
 
-=================================== ============= ============= ============= =============
-figure                              release 1.0   run r24       run r28       run r30
+=================================== ============= ============= ============= ============= =============
+figure                              release 1.0   run r24       run r28       run r30       run r32
                                     (run r14)
-=================================== ============= ============= ============= =============
-hold delay cells, scan-in paths     1,266 (129.2) 38 (2.9 um2)  38 (2.9 um2)  40 (3.0 um2)
-hold delay cells, functional paths  957 (97.7)    712 (55.9)    712 (55.9)    702 (55.8)
-fanout repair buffers               7,274 (560.1) 5,558 (433.8) 5,558 (433.8) 5,558 (433.8)
-wire repair buffers                 1,844 (358.0) 1,914 (275.3) 1,914 (275.3) 1,919 (275.9)
-cells and taps, um2                 23,947.9      23,555.5      23,555.6      23,556.2
-utilization, routed                 55.51%, miss  54.77%, pass  54.77%, pass  54.77%, pass
-final stage, setup at SS            +9.9 ps       +32.1 ps      +32.2 ps      +22.0 ps
-final stage, hold at SS, FF         +3.1, +1.4 ps +7.6, +0.9 ps +7.9, +0.6 ps +6.6, +2.1 ps
-handoff spread at SS                8.3 ps        not run       4.4 ps        3.7 ps
-=================================== ============= ============= ============= =============
+=================================== ============= ============= ============= ============= =============
+hold delay cells, scan-in paths     1,266 (129.2) 38 (2.9 um2)  38 (2.9 um2)  40 (3.0 um2)  40 (3.0 um2)
+hold delay cells, functional paths  957 (97.7)    712 (55.9)    712 (55.9)    702 (55.8)    702 (55.8)
+fanout repair buffers               7,274 (560.1) 5,558 (433.8) 5,558 (433.8) 5,558 (433.8) 5,558 (433.8)
+wire repair buffers                 1,844 (358.0) 1,914 (275.3) 1,914 (275.3) 1,919 (275.9) 1,919 (275.9)
+cells and taps, um2                 23,947.9      23,555.5      23,555.6      23,556.2      23,556.2
+utilization, routed                 55.51%, miss  54.77%, pass  54.77%, pass  54.77%, pass  54.77%, pass
+final stage, setup at SS            +9.9 ps       +32.1 ps      +32.2 ps      +22.0 ps      +21.6 ps
+final stage, hold at SS, FF         +3.1, +1.4 ps +7.6, +0.9 ps +7.9, +0.6 ps +6.6, +2.1 ps +5.3, +2.0 ps
+handoff spread at SS                8.3 ps        not run       4.4 ps        3.7 ps        3.9 ps
+=================================== ============= ============= ============= ============= =============
 
 Run r24 took run r19's global placement through the changes to the final
 stage; run r28 took r24's filled route through the flow on main, whose
@@ -60,7 +65,11 @@ run r24's route it had found nothing. The own checks that had ended passed, and 
 block ``signoff`` run had passed 20 checks with 8 still running when it
 was last read. On that machine the build took 5.4 hours to the GDS, so
 the release run of release 1.1 needs a faster machine or a shorter flow
-(the ECO's two full detailed routes took 1.3 hours of it).
+(the ECO's two full detailed routes took 1.3 hours of it). Run r32
+(``runs/r32_incremental_route.rst``) took run r30's last ECO round
+through the route that keeps the wires of unchanged nets: it took 1,466 s
+against 2,364 s, routed clean, and the final stage read setup +21.6 ps
+and hold +5.3 and +2.0 ps at SS and FF.
 
 =============
 Release 1.0.1
@@ -108,7 +117,9 @@ figures below are still those of release 1.0. Two release runs of commit
 was shut down, and run r29 (``runs/r29_release_attempt.rst``) was
 stopped after global routing, which repeated run r20's figures, because
 on its machine the whole ``make signoff`` would have taken about 9 hours,
-more than a session on such a machine lasts. The new ECO's run on run
+more than a session on such a machine lasts. A third start, run r31
+(``runs/r31_release_attempt.rst``), was stopped during placement on a
+machine of the same slower kind. The new ECO's run on run
 r14's global routes, through ``signoff``'s routing, DRC, LVS, slack and
 electrical checks, is in ``runs/r18_eco_route.rst``.
 

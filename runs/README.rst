@@ -38,6 +38,8 @@ r26  r20's route, ECO of 3dba6fd     final      +13.9   0       +0.8    0       
 r28  release 1.1's flow, r24's route final      +32.2   0       +0.6    0        0       23,556
 r29  release run of de4c815, stopped global rt. +20.3   0       -0.1    0        not run
 r30  release 1.1's flow, clean build final      +22.0   0       +2.1    0        0       23,556
+r31  release run of de4c815, stopped placement
+r32  last ECO round, wires kept      final      +21.6   0       +2.0    0        0       23,556
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -93,4 +95,10 @@ global routing since it could not end within the session; its slacks are
 that stage's on its estimate. r30 built release 1.1's flow from a clean
 checkout (with the Makefile of commit ``1872d73``) to GDS, its own checks
 and a ``signoff`` run; its slacks are the final stage's, its DRC the
-router's count and its area the cells and taps.
+router's count and its area the cells and taps. r31 was the third start of
+release 1.0.1's release run, stopped during placement once global
+placement had shown a machine too slow for it to end within a session.
+r32 took run r30's last ECO round through detailed routes that keep the
+wires of unchanged nets, then the final stage, GDS, own checks and
+``signoff run --only``; its slacks are the final stage's and its area
+the cells and taps.

@@ -49,11 +49,13 @@ sizes; on run r20's route it gave 7.3, 5.3 and 4.5 ps at SS, TT and FF,
 setup +13.9 ps and hold +0.8 ps at FF in the final stage (run r26,
 `runs/r26_handoff_balance.rst`). Release 1.0.1 has no release run yet,
 so the table below still gives release 1.0's figures. Its release run was
-started twice from a clean clone of commit `de4c815`: run r27 was cut off
-in the ECO when its machine was shut down, and run r29 was stopped after
-global routing, whose figures repeat run r20's, because on its machine
-the whole `make signoff` would take about 9 h, longer than a session on
-this kind of machine lasts (`runs/r29_release_attempt.rst`).
+started three times from a clean clone of commit `de4c815`: run r27 was
+cut off in the ECO when its machine was shut down, run r29 was stopped
+after global routing, whose figures repeat run r20's, because on its
+machine the whole `make signoff` would take about 9 h, longer than a
+session on this kind of machine lasts (`runs/r29_release_attempt.rst`),
+and run r31 was stopped during placement, once global placement had shown
+its machine to be of that slower kind (`runs/r31_release_attempt.rst`).
 
 The flow on main is release 1.1's, which has no release run yet
 (`doc/release.rst`): the two scan patches of runs r16 and r17, the chains
@@ -73,8 +75,14 @@ them. From there it reached the GDS: 54.77%, setup +22.0 ps and hold
 utilization pass, as do the scan flush, the reset simulations and the
 Liberty check. Its block `signoff` run had passed 20 checks (slack,
 electrical, DRC and LVS among them) when it was last read, 73 minutes
-in, with 8 still running; the end of the session stops it, so it has no
-verdict.
+in, with 8 still running; the end of the session stopped it, so it has
+no verdict. Since run r32 (`runs/r32_incremental_route.rst`) the last
+ECO round's detailed route keeps the wires of the nets that the round
+leaves alone and routes again only the changed nets and the nets on
+macro pins, with a full route of every net as its fallback: on run r30's
+last round it took 1,466 s against the full route's 2,364 s, and the
+final stage read setup +21.6 ps and hold +5.3 and +2.0 ps at SS and FF
+(r30: +22.0, +6.6, +2.1).
 
 ## Targets and results
 
@@ -120,10 +128,10 @@ digit. Bench, coverage and mutant figures hold for the RTL of this commit
   with `--record` and `--release` at both levels from a clean checkout of
   commit `de4c815`. The first attempt, run r20, failed the clock check and
   was stopped; the fix is commit `3dba6fd`, shown on r20's route in run
-  r26. Run r27 was cut off by its machine's shutdown, and run r29 was
-  stopped after global routing: on machines as slow as r20's and r29's,
-  the whole `make signoff` takes about 9 h (run r14 took 6.4 h), more than
-  a session on such a machine lasts.
+  r26. Run r27 was cut off by its machine's shutdown, run r29 was
+  stopped after global routing and run r31 during placement: on machines
+  as slow as r20's, r29's and r31's, the whole `make signoff` takes about
+  9 h (run r14 took 6.4 h), more than a session on such a machine lasts.
 - **A clean build on another machine** left run r14 at global routing
   (hold at FF -1.5 ps against -1.4) for a cause that was not found: this
   machine repeats r14 at every stage from r14's inputs (run r18). When
@@ -169,10 +177,13 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
   changes are now main's flow; run r28 took r24's route through it with
   the handoff balancing of release 1.0.1 (54.77%, clock report and
   pin offsets pass), and run r30 built it from a clean checkout to
-  54.77% again (20 `signoff` checks passed, 8 had not ended). Release 1.1 needs its release run from a clean
-  checkout; on the machine of runs r29 and r30 that build took 5.4 h to
-  the GDS, three full detailed routes among them, so its release run
-  would not end within a session there.
+  54.77% again (20 `signoff` checks passed, 8 had not ended). Release
+  1.1 needs its release run from a clean checkout. On the machine of runs
+  r29 to r32 the build took 5.4 h to the GDS (r30), of which the last ECO
+  round's route now takes 15 minutes less (r32), so its release run would
+  not end within a session there. Scaled from run r14's stage times, it
+  would take about 6.5 h on a machine as fast as r14's (3.5 h to the GDS
+  and 3.0 h of `signoff` runs), an estimate, not a measured run.
 - **`make signoff` ends with an error** (exit status 2 in run r14) on the
   utilization check alone. `signoff run --release` passed at both levels,
   since `signoff` judges only its own checks, and the utilization row of
@@ -216,9 +227,10 @@ simulation of the RTL with the bad inputs of both its modes, the test
 of the abstract's strap segments, and the settings that make gives each
 stage from the global routes to the final database, with a stand-in for
 OpenROAD (`tests/stage_env_check.sh`, also on a Makefile whose stage
-settings reach other stages, where it must fail). It took 36 minutes in a
-clean clone with an empty HOME at `nice -n 19` beside two layout runs
-(commit `8403249`, before the stage settings check).
+settings reach other stages and on one whose last ECO round has no full
+route to fall back on, where it must fail). It took 31 minutes in a
+clean clone with an empty HOME at `nice -n 19` beside a detailed route
+(commit `b1d1240`).
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
 `signoff` on each and the project's own checks (`SIGNOFF_RUN=r14` names
@@ -236,7 +248,7 @@ the block's report. Logs are in `build/logs`. Its parts:
 | target | what it does |
 |---|---|
 | `make place`, `cts`, `repair`, `grt`, `route`, `fill` | the block's stages, each saving a database in `build/cpe` |
-| `make eco` | extraction of the routed block in a session of its own, the constraints read after the SPEF, a stray clock sink moved to a leaf and the handoff leaves balanced, repair of slew (with no buffer driving more than 100 um of wire), setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets on the tracks that the kept wires leave free (should it leave congestion, the congested gcells are printed and every net is routed again, with a warning), a detailed route of every signal net along the guides, and fill; then a last round on the extraction of that route, which repairs hold, slew and capacitance misses if there are any and routes them, or passes the database on (`6_1_fill.spef`, `6_2_eco` to `6_7_hold_fill`) |
+| `make eco` | extraction of the routed block in a session of its own, the constraints read after the SPEF, a stray clock sink moved to a leaf and the handoff leaves balanced, repair of slew (with no buffer driving more than 100 um of wire), setup and hold on those wires (changed nets estimated on their new global routes), a global route of the changed nets on the tracks that the kept wires leave free (should it leave congestion, the congested gcells are printed and every net is routed again, with a warning), a detailed route of every signal net along the guides, and fill; then a last round on the extraction of that route, which repairs hold, slew and capacitance misses if there are any and routes them, or passes the database on (`6_1_fill.spef`, `6_2_eco` to `6_7_hold_fill`). The last round's detailed route keeps the wires of unchanged nets and routes again the changed nets and the nets on macro pins (`ECO_ROUTE`; `ECO_CLEAR_UM` adds the nets near the change); should it stop, the stage routes every signal net again and says so in its log |
 | `make final`, `gds` | final database, DEF, netlists and SPEF from the ECO, timed on its own extraction; GDS |
 | `make views` | abstract LEF (each M7 supply strap as 5.4 um segments), Liberty at SS, TT and FF with an early view of each for min analysis (one session a corner, operating conditions named for the corner), netlist, SPEF, GDS, stand-alone SDC of each mode and a manifest in `build/views` |
 | `make pair-gds` | the pair's stages in `build/cpe_pair`, on the block's views |
@@ -257,7 +269,8 @@ The own checks each have a test that is seen to fail on a bad input
 (`ROUTE_CORES`) and the other stages at 8 (`NUM_CORES`). On one machine
 every stage from synthesis to global routing gave run r14's database again
 from r14's input, and detailed routing gave r14's route at 8 threads as
-at 12 (run r18). A clean build on another machine of the same kind left
+at 12 (run r18); the last ECO round's route with the unchanged wires kept
+gave the same database at 9 threads as at 12 (run r32). A clean build on another machine of the same kind left
 r14 at global routing, for a cause that was not found, so a run is not
 promised to repeat on another machine. `make digest` hashes each stage
 database of a build folder, so that two builds show the first stage where
