@@ -69,7 +69,8 @@ the release run of release 1.1 needs a faster machine or a shorter flow
 (``runs/r32_incremental_route.rst``) took run r30's last ECO round
 through the route that keeps the wires of unchanged nets: it took 1,466 s
 against 2,364 s, routed clean, and the final stage read setup +21.6 ps
-and hold +5.3 and +2.0 ps at SS and FF.
+and hold +5.3 and +2.0 ps at SS and FF; ``signoff``'s routing, DRC, LVS,
+slack, electrical and clocks checks passed on it (``--only``).
 
 =============
 Release 1.0.1

@@ -151,8 +151,8 @@ electrical  PASS     2,852     13 of 13 items
 slack       PASS     2,854     36 of 36 items; setup +17.5 ps at SS in
                                ``func``, hold +5.3, +4.8 and +2.0 ps at SS,
                                TT and FF in both modes
-routing     none               not ended when this record was written
-clocks      none               not ended when this record was written
+routing     PASS     5,473     6 of 6 items; signal wire 1.0791e+06 um
+clocks      PASS     4,945     16 of 16 items
 =========== ======== ========= ==============================================
 
 The slack figures are the worst of ``signoff``'s own reports
@@ -162,7 +162,8 @@ The slack figures are the worst of ``signoff``'s own reports
 A bare ``drt::check_drc`` over the first of the routing check's strips
 (x below 34.6 um, at its gcell step) gave 59 markers on trial E's final
 database and 81 on run r30's, most of them ``Lef58EolKeepOut``; the
-routing check leaves out the markers at its tiles' edges. Its strips,
-and the timing audit that the clocks check reads, ran one at a time,
-so these two checks had not ended after an hour; the session's end
-stops the run.
+routing check leaves out the markers at its tiles' edges, and passed.
+Its strips (17 um tiles, then 21 um) and the timing audits that the
+clocks check reads ran one at a time, so these two checks ended 35 and
+44 minutes after the others. The run ended with ``SIGNOFF PARTIAL cpe
+(not signed off): 6 passed``, as a run with ``--only`` does.

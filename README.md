@@ -82,7 +82,10 @@ leaves alone and routes again only the changed nets and the nets on
 macro pins, with a full route of every net as its fallback: on run r30's
 last round it took 1,466 s against the full route's 2,364 s, and the
 final stage read setup +21.6 ps and hold +5.3 and +2.0 ps at SS and FF
-(r30: +22.0, +6.6, +2.1).
+(r30: +22.0, +6.6, +2.1). On that database `signoff run --only
+routing,drc,lvs,slack,electrical,clocks` passed all six (setup +17.5 ps,
+hold +2.0 ps at FF), as did the utilization, clock and pin-offset
+checks.
 
 ## Targets and results
 
