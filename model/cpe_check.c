@@ -110,11 +110,12 @@ static void check_angular(void)
     expect("mode 34 at (0,1)", cpe_angular_sample(line, 34, 0, 1), 11);
     expect("mode 34 at (3,0)", cpe_angular_sample(line, 34, 3, 0), 4);
 
-    /* phase 5, where the table's outer taps differ from VVC */
+    /* phase 5, whose outer taps are unequal (-3 and -2):
+       (-3 * 40 + 57 * 80 + 12 * 160 - 2 * 320 + 32) >> 6 = 89 */
     int steep[8] = {10, 20, 40, 80, 160, 320, 640, 1000};
     int side[8] = {6, 12, 18, 24, 30, 36, 42, 48};
     cpe_ref_line(steep, side, 8, 8, line);
-    expect("mode 51 at (3,4), phase 5", cpe_angular_sample(line, 51, 3, 4), 85);
+    expect("mode 51 at (3,4), phase 5", cpe_angular_sample(line, 51, 3, 4), 89);
     expect("mode 51 at (0,0), phase 1", cpe_angular_sample(line, 51, 0, 0), 10);
 
     /* negative angle past the corner, phase 12 */
@@ -519,7 +520,11 @@ static void check_tables(void)
         expect("angle of m equals angle of 68 - m", cpe_angle(m), cpe_angle(68 - m));
     expect("angle of mode 34", cpe_angle(34), -32);
     expect("angle of mode 23", cpe_angle(23), -6);
-    expect("filter phase 21 tap 0", cpe_filter(21, 0), -6);
+    expect("filter phase 21 tap 0", cpe_filter(21, 0), -3);
+    expect("filter phase 21 tap 3", cpe_filter(21, 3), -6);
+    for (int f = 1; f < 32; f++)
+        for (int k = 0; k < 4; k++)
+            expect("filter mirror-symmetric", cpe_filter(32 - f, k), cpe_filter(f, 3 - k));
 }
 
 int main(void)

@@ -13,7 +13,7 @@ CC = ["gcc", "-std=c11", "-O2", "-Wall", "-Imodel"]
 # Each entry plants one error in cpe_model.c. The self-check must fail on
 # every one of them.
 MODEL_ERRORS = [
-    ("filter phase 5 in VVC order", [("{-2, 57, 12, -3}", "{-3, 57, 12, -2}")]),
+    ("filter phase 5 with its outer taps swapped", [("{-3, 57, 12, -2}", "{-2, 57, 12, -3}")]),
     ("angle of mode 23", [("-1, -2, -3, -4, -6, -8,", "-1, -2, -3, -4, -5, -8,")]),
     ("quantizer tie counted", [("if (64 * lo >", "if (64 * lo >=")]),
     ("quantizer diagonal to the wrong side", [("if (ax <= ay)", "if (ax < ay)")]),

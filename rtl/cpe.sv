@@ -124,8 +124,10 @@ module cpe #(
   logic [7:0]   cfg_ctu_count;
   logic         cfg_first_row;
   logic         cfg_last_row;
-  logic         cfg_row_seq;
-  logic         row_seq_taken;
+  logic [1:0]   cfg_row_count;
+  logic         cfg_row_align;
+  logic [1:0]   row_taken_next;
+  logic         row_fresh_next;
 
   // The scan chains are stitched after placement, which also rewires
   // scan_out and connects scan_en and scan_in.
@@ -158,8 +160,10 @@ module cpe #(
     .cfg_ctu_count (cfg_ctu_count),
     .cfg_first_row (cfg_first_row),
     .cfg_last_row  (cfg_last_row),
-    .cfg_row_seq   (cfg_row_seq),
-    .row_seq_taken (row_seq_taken)
+    .cfg_row_count  (cfg_row_count),
+    .cfg_row_align  (cfg_row_align),
+    .row_taken_next (row_taken_next),
+    .row_fresh_next (row_fresh_next)
   );
 
   cpe_front u_front (
@@ -205,8 +209,10 @@ module cpe #(
     .cfg_ctu_count  (cfg_ctu_count),
     .cfg_first_row  (cfg_first_row),
     .cfg_last_row   (cfg_last_row),
-    .cfg_row_seq    (cfg_row_seq),
-    .row_seq_taken  (row_seq_taken)
+    .cfg_row_count  (cfg_row_count),
+    .cfg_row_align  (cfg_row_align),
+    .row_taken_next (row_taken_next),
+    .row_fresh_next (row_fresh_next)
   );
 
   cpe_core #(

@@ -16,13 +16,16 @@ module cpe_ahb_slave (
 
   input  logic        core_reset_hclk,
   input  logic        cfg_loaded_hclk,
-  input  logic        row_seq_taken_hclk,
+  input  logic        capture,
+  input  logic [1:0]  taken_count,
+  input  logic        taken_fresh,
 
   output logic [15:0] lambda,
   output logic [39:0] rate,
   output logic [7:0]  ctu_count,
   output logic [1:0]  row_next,
-  output logic        row_seq
+  output logic [1:0]  row_count,
+  output logic        row_align
 );
 
   localparam logic [31:0] ID_VALUE = 32'h43504501;
@@ -49,8 +52,6 @@ module cpe_ahb_slave (
   logic [39:0] rate_next;
   logic [7:0]  ctu_count_next;
   logic [1:0]  row_next_next;
-  logic        row_seq_next;
-  logic        row_pending_next;
   logic [31:0] read_value;
 
   // zero wait states, always OKAY
@@ -87,12 +88,6 @@ module cpe_ahb_slave (
   assign ctu_count_next = write_ctu_count ? ahb_hwdata[7:0] : ctu_count;
   assign row_next_next = write_row_next ? ahb_hwdata[1:0] : row_next;
 
-  // A ROW_NEXT write and either reset make the setting pending by setting
-  // row_seq opposite to the copy taken by the front. A toggle would let a
-  // second write cancel the first before any row took it.
-  assign row_seq_next = (!hresetn || core_reset_hclk || write_row_next) ? !row_seq_taken_hclk : row_seq;
-  assign row_pending_next = row_seq_next != row_seq_taken_hclk;
-
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       lambda <= 16'h0100;
@@ -108,9 +103,96 @@ module cpe_ahb_slave (
     end
   end
 
+  // ROW_NEXT writes and the rows that took them
+  // The fabric counts writes, and the core returns with each snapshot round
+  // the count that its last row took. A write stays pending until a row
+  // takes a snapshot that holds it, so a second write that misses a row's
+  // snapshot is kept for the row after it. The count stops three ahead of
+  // the taken count, where further writes only change the value.
+  typedef enum logic [1:0] {
+    ALIGN_MASK,
+    ALIGN_READ,
+    COUNTING
+  } align_state_t;
+
+  align_state_t align_state;
+  logic         align_write;
+  logic [1:0]   row_writes;
+  logic [1:0]   row_taken;
+  logic         restart;
+  logic         fresh_seen;
+  logic         row_pending;
+
+  // follow the fabric reset
+  // hresetn cancels every untaken write. The first snapshot after it masks
+  // the core's pending test, and the second adopts the count that the core
+  // returned while the first was loaded, plus one for any write since.
   always_ff @(posedge hclk) begin
-    row_seq <= row_seq_next;
+    if (!hresetn) begin
+      align_state <= ALIGN_MASK;
+      align_write <= 1'b0;
+    end
+    else if (align_state == ALIGN_MASK) begin
+      align_write <= align_write | write_row_next;
+      if (capture) begin
+        align_state <= ALIGN_READ;
+      end
+    end
+    else if (align_state == ALIGN_READ) begin
+      align_write <= (align_write | write_row_next) & !capture;
+      if (capture) begin
+        align_state <= COUNTING;
+      end
+    end
   end
+
+  // count writes against the taken count
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      row_writes <= 2'd0;
+      row_taken <= 2'd0;
+    end
+    else if (align_state == ALIGN_READ) begin
+      if (capture) begin
+        row_writes <= taken_count + 2'(align_write | write_row_next);
+        row_taken <= taken_count;
+      end
+    end
+    else if (align_state == COUNTING) begin
+      if (capture) begin
+        row_taken <= taken_count;
+      end
+      if (write_row_next && row_writes + 2'd1 != (capture ? taken_count : row_taken)) begin
+        row_writes <= row_writes + 2'd1;
+      end
+    end
+  end
+
+  // snapshot fields
+  assign row_align = align_state == ALIGN_MASK;
+  assign row_count = (align_state == ALIGN_READ) ? taken_count : row_writes;
+
+  // track the first row after a core reset
+  // A round that the core answered before its reset can still arrive after
+  // the synchronized reset, so the first row counts as started only once a
+  // round has shown it not started and a later one started.
+  always_ff @(posedge hclk) begin
+    if (core_reset_hclk) begin
+      restart <= 1'b1;
+      fresh_seen <= 1'b0;
+    end
+    else if (capture && align_state != ALIGN_MASK) begin
+      if (taken_fresh) begin
+        fresh_seen <= 1'b1;
+      end
+      else if (fresh_seen) begin
+        restart <= 1'b0;
+      end
+    end
+  end
+
+  // pending flag for STATUS
+  assign row_pending = (align_state == COUNTING) ? row_writes != row_taken : align_write;
 
   // Read data is decoded from the values after the current data phase, so a
   // read right behind a write to the same register returns the new value.
@@ -124,7 +206,8 @@ module cpe_ahb_slave (
         INDEX_RATE_HI:   read_value = {24'd0, rate_next[39:32]};
         INDEX_CTU_COUNT: read_value = {24'd0, ctu_count_next};
         INDEX_ROW_NEXT:  read_value = {30'd0, row_next_next};
-        INDEX_STATUS:    read_value = {29'd0, cfg_loaded_hclk, core_reset_hclk, row_pending_next};
+        INDEX_STATUS:    read_value = {29'd0, cfg_loaded_hclk, core_reset_hclk,
+                                           restart | core_reset_hclk | row_pending | write_row_next};
         default:         read_value = 32'd0;
       endcase
     end

@@ -10,11 +10,14 @@ module cpe_config_crossing (
   input  logic [39:0] rate,
   input  logic [7:0]  ctu_count,
   input  logic [1:0]  row_next,
-  input  logic        row_seq,
+  input  logic [1:0]  row_count,
+  input  logic        row_align,
 
   output logic        core_reset_hclk,
   output logic        cfg_loaded_hclk,
-  output logic        row_seq_taken_hclk,
+  output logic        capture,
+  output logic [1:0]  taken_count,
+  output logic        taken_fresh,
 
   output logic        cfg_loaded,
   output logic [15:0] cfg_lambda,
@@ -22,8 +25,10 @@ module cpe_config_crossing (
   output logic [7:0]  cfg_ctu_count,
   output logic        cfg_first_row,
   output logic        cfg_last_row,
-  output logic        cfg_row_seq,
-  input  logic        row_seq_taken
+  output logic [1:0]  cfg_row_count,
+  output logic        cfg_row_align,
+  input  logic [1:0]  row_taken_next,
+  input  logic        row_fresh_next
 );
 
   logic        request;
@@ -31,7 +36,8 @@ module cpe_config_crossing (
   logic        acknowledge;
   logic        acknowledge_clk;
   logic        load;
-  logic [66:0] holding;
+  logic [68:0] holding;
+  logic [2:0]  taken_sent;
 
   // request into the fabric
   cpe_sync u_request_sync (
@@ -42,9 +48,11 @@ module cpe_config_crossing (
   );
 
   // copy the registers and answer
+  assign capture = request_hclk != acknowledge;
+
   always_ff @(posedge hclk) begin
-    if (request_hclk != acknowledge) begin
-      holding <= {row_seq, row_next, ctu_count, rate, lambda};
+    if (capture) begin
+      holding <= {row_align, row_count, row_next, ctu_count, rate, lambda};
     end
   end
 
@@ -83,9 +91,23 @@ module cpe_config_crossing (
       cfg_ctu_count <= holding[63:56];
       cfg_first_row <= holding[64];
       cfg_last_row <= holding[65];
-      cfg_row_seq <= holding[66];
+      cfg_row_count <= holding[67:66];
+      cfg_row_align <= holding[68];
     end
   end
+
+  // return the row count with the request
+  // The core's taken count and first-row flag change only at a load, the
+  // same edge that toggles the request, so they are stable whenever the
+  // fabric copies them at the request's arrival.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      taken_sent <= {row_fresh_next, row_taken_next};
+    end
+  end
+
+  assign taken_count = taken_sent[1:0];
+  assign taken_fresh = taken_sent[2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,13 +131,6 @@ module cpe_config_crossing (
     .rst (1'b0),
     .d   (cfg_loaded),
     .q   (cfg_loaded_hclk)
-  );
-
-  cpe_sync u_taken_sync (
-    .clk (hclk),
-    .rst (1'b0),
-    .d   (row_seq_taken),
-    .q   (row_seq_taken_hclk)
   );
 
 endmodule

@@ -14,8 +14,10 @@ module cpe_downsampler (
   input  logic [7:0]  cfg_ctu_count,
   input  logic        cfg_first_row,
   input  logic        cfg_last_row,
-  input  logic        cfg_row_seq,
-  output logic        row_seq_taken,
+  input  logic [1:0]  cfg_row_count,
+  input  logic        cfg_row_align,
+  output logic [1:0]  row_taken_next,
+  output logic        row_fresh_next,
 
   input  logic        build_release,
   output logic        dy_write,
@@ -33,6 +35,8 @@ module cpe_downsampler (
   // its setting is there.
   logic       in_row_start;
   logic       row_fresh;
+  logic [1:0] row_taken;
+  logic       row_pending;
   logic [4:0] in_beat;
   logic [3:0] in_region;
   logic [7:0] in_ctu;
@@ -46,14 +50,18 @@ module cpe_downsampler (
   assign take = luma_push & in_row_start;
   assign row_end = luma_push & (in_beat == 5'd31) & (in_region == 4'd15) & (in_ctu == in_last_ctu);
   assign in_row_start_next = row_end | (in_row_start & ~take);
-  assign luma_allow = ~in_row_start_next | row_fresh | (cfg_row_seq ^ row_seq_taken);
+  // A snapshot that follows a fabric reset hides the pending count, and a
+  // first row taken under it keeps the taken count that the fabric adopts.
+  assign row_pending = ~cfg_row_align & (cfg_row_count != row_taken);
+  assign luma_allow = ~in_row_start_next | row_fresh | row_pending;
+  assign row_taken_next = rst ? 2'd0 : ((take & ~cfg_row_align) ? cfg_row_count : row_taken);
+  assign row_fresh_next = rst | (row_fresh & ~take);
   assign luma_mark = in_row_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_row_start <= 1'b1;
       row_fresh <= 1'b1;
-      row_seq_taken <= 1'b0;
       in_beat <= 5'd0;
       in_region <= 4'd0;
       in_ctu <= 8'd0;
@@ -61,7 +69,6 @@ module cpe_downsampler (
       in_row_start <= in_row_start_next;
       if (take) begin
         row_fresh <= 1'b0;
-        row_seq_taken <= cfg_row_seq;
       end
       if (luma_push) begin
         in_beat <= in_beat + 5'd1;
@@ -73,6 +80,10 @@ module cpe_downsampler (
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    row_taken <= row_taken_next;
   end
 
   // Take the row setting

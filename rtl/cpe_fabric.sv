@@ -23,18 +23,23 @@ module cpe_fabric (
   output logic [7:0]  cfg_ctu_count,
   output logic        cfg_first_row,
   output logic        cfg_last_row,
-  output logic        cfg_row_seq,
-  input  logic        row_seq_taken
+  output logic [1:0]  cfg_row_count,
+  output logic        cfg_row_align,
+  input  logic [1:0]  row_taken_next,
+  input  logic        row_fresh_next
 );
 
   logic [15:0] lambda;
   logic [39:0] rate;
   logic [7:0]  ctu_count;
   logic [1:0]  row_next;
-  logic        row_seq;
+  logic [1:0]  row_count;
+  logic        row_align;
   logic        core_reset_hclk;
   logic        cfg_loaded_hclk;
-  logic        row_seq_taken_hclk;
+  logic        capture;
+  logic [1:0]  taken_count;
+  logic        taken_fresh;
 
   cpe_ahb_slave u_ahb_slave (
     .hclk               (hclk),
@@ -50,12 +55,15 @@ module cpe_fabric (
     .ahb_hresp          (ahb_hresp),
     .core_reset_hclk    (core_reset_hclk),
     .cfg_loaded_hclk    (cfg_loaded_hclk),
-    .row_seq_taken_hclk (row_seq_taken_hclk),
+    .capture            (capture),
+    .taken_count        (taken_count),
+    .taken_fresh        (taken_fresh),
     .lambda             (lambda),
     .rate               (rate),
     .ctu_count          (ctu_count),
     .row_next           (row_next),
-    .row_seq            (row_seq)
+    .row_count          (row_count),
+    .row_align          (row_align)
   );
 
   cpe_config_crossing u_crossing (
@@ -67,18 +75,23 @@ module cpe_fabric (
     .rate               (rate),
     .ctu_count          (ctu_count),
     .row_next           (row_next),
-    .row_seq            (row_seq),
+    .row_count          (row_count),
+    .row_align          (row_align),
     .core_reset_hclk    (core_reset_hclk),
     .cfg_loaded_hclk    (cfg_loaded_hclk),
-    .row_seq_taken_hclk (row_seq_taken_hclk),
+    .capture            (capture),
+    .taken_count        (taken_count),
+    .taken_fresh        (taken_fresh),
     .cfg_loaded         (cfg_loaded),
     .cfg_lambda         (cfg_lambda),
     .cfg_rate           (cfg_rate),
     .cfg_ctu_count      (cfg_ctu_count),
     .cfg_first_row      (cfg_first_row),
     .cfg_last_row       (cfg_last_row),
-    .cfg_row_seq        (cfg_row_seq),
-    .row_seq_taken      (row_seq_taken)
+    .cfg_row_count      (cfg_row_count),
+    .cfg_row_align      (cfg_row_align),
+    .row_taken_next     (row_taken_next),
+    .row_fresh_next     (row_fresh_next)
   );
 
 endmodule

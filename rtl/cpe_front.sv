@@ -54,8 +54,10 @@ module cpe_front (
   input  logic [7:0]   cfg_ctu_count,
   input  logic         cfg_first_row,
   input  logic         cfg_last_row,
-  input  logic         cfg_row_seq,
-  output logic         row_seq_taken
+  input  logic [1:0]   cfg_row_count,
+  input  logic         cfg_row_align,
+  output logic [1:0]   row_taken_next,
+  output logic         row_fresh_next
 );
 
   // Packet ends come from beat counts, so tlast is not used.
@@ -178,8 +180,10 @@ module cpe_front (
     .cfg_ctu_count    (cfg_ctu_count),
     .cfg_first_row    (cfg_first_row),
     .cfg_last_row     (cfg_last_row),
-    .cfg_row_seq      (cfg_row_seq),
-    .row_seq_taken    (row_seq_taken),
+    .cfg_row_count    (cfg_row_count),
+    .cfg_row_align    (cfg_row_align),
+    .row_taken_next   (row_taken_next),
+    .row_fresh_next   (row_fresh_next),
     .build_release    (build_release),
     .dy_write         (dy_write),
     .dy_samples       (dy_samples),

@@ -79,8 +79,8 @@ reason = "the request and acknowledge toggles of the configuration handshake, ea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_reset_sync.rst*", "*u_crossing.cfg_loaded*", "*row_seq_taken*"]
-to = ["*u_core_reset_sync.first_stage*", "*u_loaded_sync.first_stage*", "*u_taken_sync.first_stage*"]
+from = ["*u_reset_sync.rst*", "*u_crossing.cfg_loaded*"]
+to = ["*u_core_reset_sync.first_stage*", "*u_loaded_sync.first_stage*"]
 reason = "STATUS bits that the core drives, each through a two-stage cpe_sync into hclk"
 
 [[crossing]]
@@ -88,6 +88,12 @@ scheme = "qualified"
 from = ["*u_crossing.holding*"]
 gated_by = ["*u_acknowledge_sync.q*"]
 reason = "the holding register is written on hclk before the acknowledge toggles, and the core loads it only once that toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_crossing.taken_sent*"]
+gated_by = ["*u_request_sync.q*"]
+reason = "the core's taken row count is written on clk at the load that toggles the request, and the fabric reads it only in the hclk cycle in which that toggle leaves its synchronizer"
 
 # Ports that the interface specification leaves constant or unread
 [[allow]]

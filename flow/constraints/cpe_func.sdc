@@ -95,9 +95,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Configuration crossing
-# Every clk to hclk path is a request toggle or a status bit entering a
-# cpe_sync first stage. The bound keeps the wire short, and hold is not
-# checked because the second stage absorbs an early change.
+# The clk to hclk paths are the request toggle and two status bits into
+# their cpe_sync first stages, and the core's taken row count, which the
+# fabric reads only in the cycle in which the request leaves its
+# synchronizer, two hclk cycles after the count last changed. The bound
+# keeps the wires short, and hold is not checked because the second stage
+# absorbs an early change and the count is stable long before and after.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
