@@ -995,6 +995,147 @@ static int falling_costs_case(const char *dir)
     return finish(&g, dir, note);
 }
 
+/* D1 of each region of the filter_phases case. Regions on the top row read
+   a real left column and those on the left column a real above row, so
+   their modes step along that edge. */
+static const int phase_modes[16] = {
+    14, 17, 5, 15,
+    51, 31, 37, 21,
+    63, 19, 33, 35,
+    53, 47, 49, 65,
+};
+
+/* Luma ramp across the direction of the region's mode, chroma from one of
+   the D1 candidates of its 8x8 block plus a luma-following ramp and noise */
+static void fill_phases(gen *g, int n, int row, int ctu, int index, int variant, cpe_region_in *in)
+{
+    static cpe_block scored;
+    static const int cands[4] = {0, 7, 8, 9};
+    int mode = phase_modes[index];
+    int angle = cpe_angle(mode);
+    int dx = mode >= 34 ? 32 : angle;
+    int dy = mode >= 34 ? angle : 32;
+    cpe_region region;
+    cpe_params p = {0, {0}};
+    int dy_plane[8][8];
+
+    (void)row;
+    (void)ctu;
+    rng_seed(mix(g->seed, n, variant, 0));
+    int scale = rng_sign() * rng_range(8, 18);
+    int luma_noise = rng_range(0, 2);
+    int base = 512 - ((dx + dy) * 15 * scale >> 6);
+    for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 16; x++)
+            in->luma[y][x] = clamp(base + ((dx * x + dy * y) * scale >> 5) + rng_range(-luma_noise, luma_noise),
+                                   0, 1023);
+    if (n < 0)
+        return;
+
+    /* predict the 8x8 block from the region's neighbours */
+    memset(in->cb, 0, sizeof in->cb);
+    memset(in->cr, 0, sizeof in->cr);
+    cpe_region_build(in, g->above, g->left, &region);
+    cpe_block_eval(&region, &p, 0, 0, &scored);
+    cpe_downsample(in->luma, dy_plane);
+
+    int cand = cands[rng_range(0, 3)];
+    int gain[2] = {rng_range(-300, 300), rng_range(-300, 300)};
+    int amp = rng_range(0, 10);
+    for (int y = 0; y < 8; y++) {
+        for (int x = 0; x < 8; x++) {
+            int ramp = dy_plane[y][x] - 512;
+
+            in->cb[y][x] = clamp(scored.pred[cand][0][y][x] + gain[0] * ramp / 256 + rng_range(-amp, amp), 0, 1023);
+            in->cr[y][x] = clamp(scored.pred[cand][1][y][x] + gain[1] * ramp / 256 + rng_range(-amp, amp), 0, 1023);
+        }
+    }
+}
+
+/* Mask of the filter phases that candidate cand of a block steps through */
+static uint32_t cand_phases(const cpe_block *b, int cand)
+{
+    int mode = b->mode[cand];
+    int steps = mode >= 34 ? b->g.h : b->g.w;
+    uint32_t mask = 0;
+
+    for (int r = 1; r <= steps; r++)
+        mask |= 1u << ((r * cpe_angle(mode)) & 31);
+    return mask;
+}
+
+static int in_top_four(const cpe_block *b, int cand)
+{
+    for (int rank = 0; rank < 4; rank++)
+        if (b->order[rank] == cand)
+            return 1;
+    return 0;
+}
+
+/* Phases of the angular (D1, D2) or fused candidates that rank in the top
+   four of a block, so that the records carry their costs */
+static uint32_t ranked_phases(const cpe_block *b, int fused)
+{
+    uint32_t mask = 0;
+
+    for (int cand = 0; cand < CPE_CANDS; cand++) {
+        int wanted = fused ? cpe_candidate_output(cand) == CPE_FUSED : cand < 2;
+
+        if (wanted && in_top_four(b, cand))
+            mask |= cand_phases(b, cand);
+    }
+    return mask;
+}
+
+/* The region's mode must be D1 of its 8x8 block, and some block eight
+   samples long along the mode must rank both D1 and a fused candidate in
+   its top four */
+static int phases_accept(gen *g, int n, const cpe_region_out *out)
+{
+    int mode = phase_modes[n % 16];
+
+    (void)g;
+    if (out->blocks[0].d1 != mode)
+        return 0;
+    for (int b = 0; b < CPE_BLOCKS; b++) {
+        const cpe_block *scored = &out->blocks[b];
+        int length = mode >= 34 ? scored->g.h : scored->g.w;
+
+        if (scored->d1 == mode && length == 8 && in_top_four(scored, 0) &&
+            (in_top_four(scored, 7) || in_top_four(scored, 8) || in_top_four(scored, 9)))
+            return 1;
+    }
+    return 0;
+}
+
+static int filter_phases_case(const char *dir)
+{
+    gen g;
+    char note[160];
+    uint32_t angular = 0, fused = 0;
+    uint32_t every = 0xfffffffeu;
+
+    gen_init(&g, "filter_phases", 0x66696c74, fill_phases);
+    g.variants = 100000;
+    g.accept = phases_accept;
+    case_init(g.c, 16, ROW_FIRST | ROW_LAST);
+    if (build(&g))
+        return -1;
+    for (int n = 0; n < 16; n++) {
+        for (int b = 0; b < CPE_BLOCKS; b++) {
+            angular |= ranked_phases(&g.outs[n].blocks[b], 0);
+            fused |= ranked_phases(&g.outs[n].blocks[b], 1);
+        }
+    }
+    snprintf(note, sizeof note, "phases 1-31 missing from ranked angular %08x, fused %08x, after %d tries",
+             every & ~angular, every & ~fused, g.tries);
+    if ((angular & every) != every || (fused & every) != every) {
+        fprintf(stderr, "filter_phases: %s\n", note);
+        return -1;
+    }
+    return finish(&g, dir, note);
+}
+
 int main(int argc, char **argv)
 {
     const char *dir = argc > 1 ? argv[1] : "tests/cases";
@@ -1016,6 +1157,7 @@ int main(int argc, char **argv)
     status |= natural_case(dir, "two_rows", 0x74776f, 32, 1, ROW_FIRST, ROW_LAST, 0);
     status |= pair_cases(dir, 0x70616972);
     status |= natural_case(dir, "ctu_step", 0x637475, 20, 2, 0, 0, 0);
+    status |= filter_phases_case(dir);
 
     if (status) {
         fprintf(stderr, "case generation failed\n");

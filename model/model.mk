@@ -7,7 +7,7 @@ MODEL_CFLAGS := -std=c11 -O2 -Wall -Wextra
 MODEL_LIB := model/cpe_model.c model/cpe_case.c
 MODEL_HEADERS := model/cpe_model.h model/cpe_case.h
 MODEL_CASE_NAMES := workload south north extremes flat lm_degenerate ties same_bin split_luma \
-	fused_winner falling_costs latency_jit two_rows pair_a pair_b ctu_step
+	fused_winner falling_costs latency_jit two_rows pair_a pair_b ctu_step filter_phases
 
 .PHONY: cases check model model-cases model-check
 
