@@ -20,7 +20,7 @@ LOAD = flow/load.tcl flow/settings.mk
 
 all: place
 
-.PHONY: all synth floorplan scan gpl place cts repair grt route fill eco final gds views view-files liberty-check pin-offsets utilization signoff clock-report handoff-sdc-check tcl digest census check-floorplan test-floorplan-check ci-place pictures \
+.PHONY: all synth floorplan scan gpl place cts repair grt route fill eco final gds views view-files liberty-check pin-offsets utilization signoff clock-report clock-coverage clock-coverage-final handoff-sdc-check tcl digest census check-floorplan test-floorplan-check ci-place pictures \
   clean-layout clean
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -270,6 +270,26 @@ clock-report:
 	  grep -h '^\(slow\|typical\|fast\) \|^FAIL' $(BUILD_DIR)/reports/clock/$$corner.$$mode.log; \
 	done; done; exit $$status
 
+# Registers that each clock reaches in each mode, on the synthesized
+# netlist or a stage database (COVERAGE_INPUT)
+COVERAGE_INPUT ?= $(BUILD_DIR)/1_synth.v
+COVERAGE_DIR ?= $(BUILD_DIR)/reports/clock_coverage
+COVERAGE_MODES ?= func shift
+
+clock-coverage:
+	mkdir -p $(COVERAGE_DIR)
+	status=0; for mode in $(COVERAGE_MODES); do \
+	  if [ $$mode = func ]; then sdc="$(MODE_SDC_func)"; else sdc="$(MODE_SDC_shift)"; fi; \
+	  log=$(COVERAGE_DIR)/$$mode.log; \
+	  NUM_CORES=1 COVERAGE_INPUT=$(COVERAGE_INPUT) COVERAGE_MODE=$$mode CPE_SDC="$$sdc" \
+	    openroad -no_init -exit -threads 1 scripts/clock_coverage.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^coverage \|^FAIL' $$log; \
+	  grep -q '^PASS' $$log || { status=1; grep -q '^FAIL' $$log || echo "FAIL: no verdict in $$log"; }; \
+	done; exit $$status
+
+clock-coverage-final:
+	$(MAKE) clock-coverage COVERAGE_INPUT=$(BUILD_DIR)/6_final.odb COVERAGE_DIR=$(BUILD_DIR)/reports/clock_coverage_final
+
 # The Liberty views against the block's own timing at SS and FF: each port's
 # setup and hold slack with zero budgets, from the routed database and from
 # the view, within 5 ps, then the check's own test on bad inputs
@@ -310,7 +330,7 @@ pin-offsets: $(BUILD_DIR)/6_final.odb
 # only the block. The pair's sign-off starts when the block's has ended,
 # since its levels check reads the block's report under build/signoff, which
 # a block run empties when it starts. Each run logs to a file of its own.
-BLOCK_CHECKS = clock-report pin-offsets utilization scan-sim reset-sim reset-sim-netlist
+BLOCK_CHECKS = clock-report clock-coverage-final pin-offsets utilization scan-sim reset-sim reset-sim-netlist
 VIEW_CHECKS = liberty-check handoff-sdc-check pair-flat-timing
 OWN_CHECKS = $(BLOCK_CHECKS) $(VIEW_CHECKS)
 SIGNOFF_RUN ?= not named

@@ -30,10 +30,12 @@ $(PROJECT_ROOT)/build/cpe_pair/1_synth.v: flow/pair/synth.tcl rtl/cpe.sv rtl/cpe
 	yosys -q -c flow/pair/synth.tcl
 
 # Block through global placement with the flow's own checks, the floorplan,
-# scan and pin targets, and the constraints on the placed database
+# scan and pin targets, the clocks of every mode and the constraints on the
+# placed database
 ci-layout: ci-model
 	$(MAKE) ci-place
 	tests/pin_offsets_check.sh $(BUILD_DIR)/ci/3_3_gpl.odb
+	COVERAGE_CHECK_WORK=$(CI_DIR)/clock_coverage tests/clock_coverage_check.sh $(BUILD_DIR)/ci/3_3_gpl.odb
 	signoff run signoff/cpe.toml --early $(BUILD_DIR)/ci/3_3_gpl.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_DIR)/signoff-cpe-early
 

@@ -29,14 +29,6 @@ set stage_tree_built 1
 set stage_skip_setup_check 1
 source $::env(PROJECT_ROOT)/flow/load.tcl
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, as the shift mode holds it, and would leave the datapath's
-# registers without a clock. The gate is then simply open, so test_mode is
-# freed and the gate passes the clock as its cell arc gives.
-if { $mode == "shift" } {
-  unset_case_analysis [get_ports test_mode]
-}
-
 set limits {350 80 10}
 if { [info exists ::env(CLOCK_LIMITS)] } {
   set limits $::env(CLOCK_LIMITS)

@@ -8,10 +8,10 @@ set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 # Test pins
-# Hold scan_en and test_mode high, as each copy's own shift mode does, so
-# that every flop shifts its chain and every clock gate is open.
+# Hold scan_en high and leave test_mode free, as each copy's own shift mode
+# does, so that every flop shifts its chain and the copies' clock gates keep
+# their clock.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Tied outputs of the copies
 # cpe ties ahb_hresp to OKAY and the unused top bits of m_cand_tdata and
@@ -73,6 +73,9 @@ foreach {copy side} {u_row0 a u_row1 b} {
 # hresetn is shared and released on hclk. It is budgeted against u_row0,
 # whose view is the same as that of u_row1.
 copy_budget input u_row0 hclk 4000 0 [get_ports hresetn]
+
+# test_mode is shared and static while shifting, budgeted the same way on clk
+copy_budget input u_row0 clk 4000 0 [get_ports test_mode]
 
 # Scan ports, chain 15 on hclk and chains 0 to 14 on clk
 foreach {copy side} {u_row0 a u_row1 b} {

@@ -8,10 +8,10 @@ set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 # Test pins
-# Hold scan_en and test_mode high, so that every flop shifts its chain and
-# every clock gate is open.
+# Hold scan_en high, so that every flop shifts its chain. Leave test_mode
+# free, because the timer passes no rising clock edge through a clock gate
+# whose SE is held by case analysis. test_mode reaches only that SE pin.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -56,6 +56,10 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# Test mode, static while shifting
+set_input_delay {*}$core_outside -max 4000 [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
+
 # North and south handoff
 set handoff_inputs [get_ports {north_data* north_valid south_ready}]
 set handoff_outputs [get_ports {south_data* south_valid north_ready}]
@@ -87,9 +91,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Configuration crossing
 # The clocks stay asynchronous while shifting, and the crossings keep the
-# bounds of the functional mode. Every clk to hclk path enters a cpe_sync
-# first stage, whose second stage absorbs an early change, so hold is not
-# checked.
+# bounds of the functional mode, for the reasons given there: every clk to
+# hclk path enters a cpe_sync first stage or is the taken row count, which
+# the fabric reads only once the request has passed its synchronizer, so
+# hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
