@@ -91,9 +91,9 @@
       "+test=reset_core +case=workload +seed=2",
       "+test=reset_ahb +case=flat +seed=3",
       "+test=reset_min +case=flat +seed=4",
-      "+test=corners +case=extremes,lm_degenerate,ties,same_bin,ctu_step",
+      "+test=corners +case=extremes,lm_degenerate,ties,same_bin,ctu_step,filter_phases",
       "+test=review +case=split_luma,fused_winner,falling_costs",
-      "+test=rows +case=two_rows",
+      "+test=rows,row_next_reset,row_next_twice +case=two_rows +watchdog_us=600",
       "+test=north +case=north +seed=5",
       "+test=latency_jit +case=latency_jit",
       "+test=handoff +case=north,ctu_step +seed=6"

@@ -404,10 +404,10 @@ module cpe_env_ahb (
   endtask
 
   // Reload the region settings as soon as hresetn lets go, for the pair's
-  // bench. ROW_NEXT keeps its reset value, as the reset left the setting
-  // pending anyway.
+  // bench, and check STATUS[0]. ROW_NEXT is not written. The reset cancels
+  // a write that no row has taken, so a later row would wait for one.
   task automatic reload(logic [31:0] lambda, logic [31:0] rate_lo, logic [31:0] rate_hi,
-                        logic [31:0] ctu_count);
+                        logic [31:0] ctu_count, bit pending);
     int unsigned first;
     int unsigned id;
     while (!in_reset) @(posedge hclk);
@@ -418,6 +418,8 @@ module cpe_env_ahb (
     id = push(OP_WRITE, REG_CTU_COUNT, ctu_count);
     for (int i = 0; i < 7; i++) id = push(OP_READ, 12'(4 * i), 32'h0);
     wait_op(id);
+    if (!result_lost[id] && result_data[id][0] != pending)
+      fail($sformatf("%s STATUS reads 0x%0h after hresetn, expected STATUS[0] %0d", label, result_data[id], pending));
     for (int unsigned i = first; i <= id; i++) begin
       if (result_lost[i]) fail($sformatf("%s transfer %0d after hresetn was lost", label, i - first));
       forget(i);

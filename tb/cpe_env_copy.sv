@@ -101,6 +101,9 @@ module cpe_env_copy (
   bit north_external = 1;
   bit south_external = 1;
   bit hold_second_row = 0;
+  bit rows_by_test = 0;
+  int luma_extra = 0;
+  bit south_extra_allowed = 0;
   int luma_gap = 0;
   int nbr_gap = 0;
   int src_gap = 0;
@@ -129,6 +132,7 @@ module cpe_env_copy (
   int cand_got = 0;
   int pred_got = 0;
   int south_got = 0;
+  int south_extra = 0;
   int passes_done = 0;
   int row_writes_at_start = 0;
   int north_hold = 0;
@@ -274,9 +278,9 @@ module cpe_env_copy (
       end
       if (s_luma_tvalid && !s_luma_tready) begin
         s_luma_tvalid <= 1'b1;
-      end else if (luma_sent < 32 * regions && !chance(luma_gap)) begin
+      end else if (luma_sent < 32 * regions + luma_extra && !chance(luma_gap)) begin
         s_luma_tvalid <= 1'b1;
-        s_luma_tdata <= luma_mem[luma_sent];
+        s_luma_tdata <= luma_mem[luma_sent % (32 * regions)];
         s_luma_tlast <= (luma_sent % 32 == 31);
       end else begin
         s_luma_tvalid <= 1'b0;
@@ -562,7 +566,9 @@ module cpe_env_copy (
   always @(posedge clk) begin
     if (reset_seen && rst_n && south_valid && south_ready) begin
       last_progress = cycle;
-      if (!south_external || south_got >= south_words) begin
+      if (south_external && south_got >= south_words && south_extra_allowed) begin
+        south_extra++;
+      end else if (!south_external || south_got >= south_words) begin
         fail($sformatf("%s: unexpected south word %0d 0x%016h", where_name(), south_got, south_data));
       end else begin
         if (south_data !== south_mem[south_got])
@@ -626,6 +632,7 @@ module cpe_env_copy (
   task automatic manage_rows(int start_epoch);
     logic [31:0] status;
     bit ok;
+    if (rows_by_test) return;
     while (luma_sent == 0 && epoch == start_epoch) @(posedge clk);
     if (epoch != start_epoch) return;
     status_clears(start_epoch, "after the first row started", ok);
@@ -667,6 +674,7 @@ module cpe_env_copy (
     cand_got = 0;
     pred_got = 0;
     south_got = 0;
+    south_extra = 0;
     passes_done = 0;
     last_pass_end = 0;
     last_progress = cycle;

@@ -553,8 +553,8 @@ module cpe_pair_tb;
     env_a.ahb.background = 0;
     env_b.ahb.background = 0;
     fork
-      env_a.ahb.reload(env_a.cfg[0], env_a.cfg[1], env_a.cfg[2], env_a.cfg[3]);
-      env_b.ahb.reload(env_b.cfg[0], env_b.cfg[1], env_b.cfg[2], env_b.cfg[3]);
+      env_a.ahb.reload(env_a.cfg[0], env_a.cfg[1], env_a.cfg[2], env_a.cfg[3], 1'b0);
+      env_b.ahb.reload(env_b.cfg[0], env_b.cfg[1], env_b.cfg[2], env_b.cfg[3], 1'b0);
     join
     env_a.ahb.background = background_a;
     env_b.ahb.background = background_b;
@@ -599,8 +599,8 @@ module cpe_pair_tb;
       start_pair(" with AHB traffic");
 
       // The core takes the reset values with the next snapshot, and a later
-      // row takes ROW_NEXT's reset value, so hresetn in mid-run needs cases
-      // of one row that run on the reset values.
+      // row would wait for a ROW_NEXT write, so hresetn in mid-run needs
+      // cases of one row that run on the reset values.
       mid_run = on_reset_values(env_a.cfg[0], env_a.cfg[1], env_a.cfg[2]) &&
                 on_reset_values(env_b.cfg[0], env_b.cfg[1], env_b.cfg[2]) && env_a.rows == 1 && env_b.rows == 1;
       if (!mid_run)

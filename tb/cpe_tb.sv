@@ -147,6 +147,7 @@ module cpe_tb;
   );
 
   string case_names[$];
+  string test_names[$];
   bit    core_fresh = 1;
   int    watchdog_us = 300;
 
@@ -199,8 +200,8 @@ module cpe_tb;
       fail("too few passes to measure the figures");
   endtask
 
-  // hresetn, then restore the region settings
-  task automatic ahb_reset_restore(int cycles, bit read_first);
+  // hresetn, then restore the region settings and check STATUS[0]
+  task automatic ahb_reset_restore(int cycles, bit read_first, bit pending);
     int unsigned first;
     int unsigned id;
     bit background = env.ahb.background;
@@ -224,7 +225,10 @@ module cpe_tb;
     id = env.ahb.push(OP_WRITE, REG_RATE_HI, env.cfg[2]);
     id = env.ahb.push(OP_WRITE, REG_CTU_COUNT, env.cfg[3]);
     id = env.ahb.push(OP_READ, REG_RATE_HI, 32'h0);
+    id = env.ahb.push(OP_READ, REG_STATUS, 32'h0);
     env.ahb.wait_op(id);
+    if (!env.ahb.result_lost[id] && env.ahb.result_data[id][0] != pending)
+      fail($sformatf("STATUS reads 0x%0h after hresetn, expected STATUS[0] %0d", env.ahb.result_data[id], pending));
     for (int unsigned i = first; i <= id; i++) begin
       if (env.ahb.result_lost[i]) fail($sformatf("AHB transfer %0d after hresetn was lost", i - first));
       else if (env.ahb.result_edge[i] != int'(i - first) + 2)
@@ -351,7 +355,7 @@ module cpe_tb;
     for (int i = 0; i < 4; i++) begin
       env.ahb.background = 1;
       repeat (random_range(5, 40)) @(posedge hclk);
-      ahb_reset_restore(random_range(2, 6), i % 2 == 1);
+      ahb_reset_restore(random_range(2, 6), i % 2 == 1, 1'b1);
     end
     env.ahb.stop_background();
 
@@ -427,7 +431,7 @@ module cpe_tb;
       repeat (random_range(0, 20)) @(posedge clk);
       clocks.shift_hclk(random_fraction(0.0, 1.9));
       $display("reset_ahb: hresetn in region %0d", n);
-      ahb_reset_restore(random_range(2, 8), n % 2 == 1);
+      ahb_reset_restore(random_range(2, 8), n % 2 == 1, 1'b0);
     end
     env.finish(20000);
     env.ahb.stop_background();
@@ -471,7 +475,7 @@ module cpe_tb;
           env.start($sformatf(" (hresetn, step %0d)", step));
           while (env.src_sent < 64 * region + 1) @(posedge clk);
           repeat (step) @(posedge clk);
-          ahb_reset_restore(2, step % 2 == 1);
+          ahb_reset_restore(2, step % 2 == 1, 1'b0);
           env.finish(20000);
         end else begin
           // rst_n alone, or both
@@ -634,6 +638,217 @@ module cpe_tb;
       fail("no case has a second CTU of north words for a burst");
   endtask
 
+  // wait for the next row's first beat to be offered
+  task automatic wait_row_offer(int beats, string what, output bit ok);
+    longint limit = env.cycle + 20000;
+    while (!(s_luma_tvalid && env.luma_sent == beats) && env.cycle < limit) @(posedge clk);
+    ok = s_luma_tvalid && env.luma_sent == beats;
+    if (!ok) fail($sformatf("%s: %s was never offered (%s)", env.where_name(), what, env.progress_text()));
+  endtask
+
+  // wait for the offered row to take its first beat
+  task automatic wait_row_start(int beats, int cycles, output bit started);
+    longint limit = env.cycle + cycles;
+    while (env.luma_sent <= beats && env.cycle < limit) @(posedge clk);
+    started = env.luma_sent > beats;
+  endtask
+
+  // hresetn alone in row 0, then row 1 waits for a ROW_NEXT written after it
+  task automatic test_row_next_reset();
+    logic [31:0] status;
+    realtime row_start;
+    longint offered;
+    int row_beats;
+    int delay_ns;
+    int status_high = 0;
+    bit ok;
+    bit started = 0;
+    env.load_case(case_names[0]);
+    row_beats = 32 * env.row_regions;
+    if (env.rows != 2 || env.cfg[0] != 32'h100 || env.cfg[1] != 32'h44423332 || env.cfg[2] != 32'h55) begin
+      fail($sformatf("case %s needs two rows on the reset values of LAMBDA and RATE_*", case_names[0]));
+      return;
+    end
+    fresh_core();
+    env.rows_by_test = 1;
+    env.configure();
+    env.set_policy(0, 100);
+    env.start(" for hresetn in row 0");
+
+    // row 0 takes its setting
+    while (env.luma_sent == 0) @(posedge clk);
+    row_start = $realtime;
+    env.status_clears(env.epoch, "after row 0 started", ok);
+    if (!ok) return;
+
+    // reset the fabric inside row 0
+    delay_ns = random_range(1000, 3000);
+    if (row_start + delay_ns > $realtime) #(row_start + delay_ns - $realtime);
+    if (env.luma_sent >= row_beats) begin
+      fail($sformatf("row 0's luma was all in %0d ns after its start, before hresetn", delay_ns));
+      return;
+    end
+    $display("row_next_reset: hresetn %0d ns into row 0, after %0d of %0d luma beats", delay_ns, env.luma_sent,
+             row_beats);
+    clocks.ahb_reset(random_range(2, 4));
+    repeat (40) @(posedge clk);
+    env.ahb.read(REG_STATUS, status);
+    if (status[0]) begin
+      status_high++;
+      fail($sformatf("row_next_reset: STATUS reads 0x%0h at cycle %0d, ROW_NEXT pending after hresetn alone", status,
+                     env.cycle));
+    end
+
+    // Watch tready and STATUS with no write since the reset. The reset
+    // left CTU_COUNT at 120, so a row that starts now never ends.
+    wait_row_offer(row_beats, "row 1", ok);
+    if (!ok) return;
+    offered = env.cycle;
+    $display("row_next_reset: row 1 offered at cycle %0d, no ROW_NEXT written since hresetn", offered);
+    fork
+      while (env.cycle < offered + 3000 && !started) begin
+        @(posedge clk);
+        if (s_luma_tready) begin
+          started = 1;
+          fail($sformatf("row_next_reset: s_luma_tready high for row 1 at cycle %0d, %0d cycles after its offer, with no ROW_NEXT written since hresetn",
+                         env.cycle, env.cycle - offered));
+        end
+      end
+      for (int i = 0; i < 6 && !started; i++) begin
+        env.ahb.read(REG_STATUS, status);
+        if (status[0]) begin
+          status_high++;
+          if (status_high == 1 && !started)
+            fail($sformatf("row_next_reset: STATUS reads 0x%0h at cycle %0d, ROW_NEXT pending after hresetn alone",
+                           status, env.cycle));
+        end
+        repeat (400) @(posedge clk);
+      end
+    join
+    $display("row_next_reset: STATUS[0] read 1 in %0d reads after hresetn", status_high);
+    if (started) begin
+      env.running = 0;
+      env.rows_by_test = 0;
+      return;
+    end
+
+    // write row 1's setting
+    $display("row_next_reset: row 1 held for %0d cycles, writing CTU_COUNT and ROW_NEXT", env.cycle - offered);
+    env.ahb.write(REG_CTU_COUNT, env.cfg[3]);
+    env.ahb.write(REG_ROW_NEXT, env.cfg[8]);
+    env.ahb.read(REG_STATUS, status);
+    if (!status[0] && env.luma_sent == row_beats)
+      fail("row_next_reset: STATUS[0] reads 0 right after the ROW_NEXT write");
+    wait_row_start(row_beats, 400, started);
+    if (!started) fail("row_next_reset: row 1 did not start after the ROW_NEXT write");
+    env.status_clears(env.epoch, "after row 1 started", ok);
+    env.finish(20000);
+    env.rows_by_test = 0;
+  endtask
+
+  // Write ROW_NEXT two or three times, gap idle hclk cycles apart, while
+  // row 1's first beat waits. The early writes give 0, so that row 1
+  // sends south words, and the last gives the case's own value. Row 1
+  // may take the last value and clear STATUS[0], or an earlier one with
+  // the last left pending for row 2.
+  task automatic row_next_trial(int writes, int gap);
+    logic [31:0] status;
+    logic [31:0] late = env.cfg[8];
+    int unsigned id;
+    int row_beats = 32 * env.row_regions;
+    int row_south = 24 * env.ctu_count;
+    string label = $sformatf("row_next_twice: %0d writes %0d idle cycles apart", writes, gap);
+    string row_two;
+    bit ok;
+    bit started;
+    bit pending;
+    bit took_early;
+    bit next_started;
+
+    fresh_core();
+    env.rows_by_test = 1;
+    env.south_extra_allowed = 1;
+    env.configure();
+    env.set_policy(0, 100);
+    env.start($sformatf(" for %0d ROW_NEXT writes %0d idle cycles apart", writes, gap));
+
+    // row 0 takes its setting, row 1 waits
+    while (env.luma_sent == 0) @(posedge clk);
+    env.status_clears(env.epoch, "after row 0 started", ok);
+    if (!ok) return;
+    wait_row_offer(row_beats, "row 1", ok);
+    if (!ok) return;
+    repeat (random_range(20, 60)) @(posedge clk);
+    env.ahb.read(REG_STATUS, status);
+    if (env.luma_sent != row_beats || status[0]) begin
+      fail($sformatf("%s: row 1 started or STATUS reads 0x%0h before any write", label, status));
+      return;
+    end
+
+    // write ROW_NEXT at a random hclk phase
+    clocks.shift_hclk(random_fraction(0.0, 1.9));
+    @(posedge hclk);
+    for (int w = 0; w < writes; w++) begin
+      if (w > 0) repeat (gap) id = env.ahb.push(OP_IDLE, 12'h0, 32'h0);
+      id = env.ahb.push(OP_WRITE, REG_ROW_NEXT, (w == writes - 1) ? late : 32'h0);
+    end
+    env.ahb.wait_op(id);
+    wait_row_start(row_beats, 400, started);
+    if (!started) begin
+      fail($sformatf("%s: row 1 did not start", label));
+      return;
+    end
+
+    // pending flag once the take has come back to the fabric
+    repeat (200) @(posedge clk);
+    env.ahb.read(REG_STATUS, status);
+    pending = status[0];
+    env.finish(20000);
+    repeat (300) @(posedge clk);
+    took_early = env.south_extra > 0;
+    if (env.south_extra != 0 && env.south_extra != row_south) begin
+      fail($sformatf("%s: row 1 sent %0d south words, expected 0 or %0d", label, env.south_extra, row_south));
+      return;
+    end
+
+    // offer row 2 with no further write
+    env.luma_extra = 1;
+    env.running = 1;
+    wait_row_offer(32 * env.regions, "row 2", ok);
+    if (ok) wait_row_start(32 * env.regions, 600, next_started);
+    row_two = next_started ? "started" : "waited";
+    $display("%s: row 1 took ROW_NEXT %0d, STATUS[0] %0d, row 2 %s", label, took_early ? 0 : late, pending, row_two);
+    if (ok && took_early != pending)
+      fail($sformatf("%s: row 1 took %s ROW_NEXT value but STATUS[0] reads %0d, so the last value %0d was %s",
+                     label, took_early ? "an earlier" : "the last", pending, late,
+                     took_early ? "neither taken nor left pending" : "taken and still left pending"));
+    else if (ok && pending != next_started)
+      fail($sformatf("%s: STATUS[0] reads %0d after row 1 started, yet row 2 %s without a further write", label,
+                     pending, row_two));
+
+    // a waiting row 2 still takes a new write
+    if (ok && !next_started && !pending) begin
+      env.ahb.write(REG_ROW_NEXT, late);
+      wait_row_start(32 * env.regions, 400, next_started);
+      if (!next_started) fail($sformatf("%s: row 2 did not start after a further write", label));
+    end
+    if (next_started) env.status_clears(env.epoch, "after row 2 started", ok);
+    env.running = 0;
+    env.luma_extra = 0;
+    env.south_extra_allowed = 0;
+    env.rows_by_test = 0;
+  endtask
+
+  task automatic test_row_next_twice();
+    env.load_case(case_names[0]);
+    if (env.rows != 2 || env.cfg[8] != 32'h2) begin
+      fail($sformatf("case %s needs a second row that is a last row and not a first row", case_names[0]));
+      return;
+    end
+    for (int gap = 0; gap < 12; gap++) row_next_trial(2, gap);
+    for (int gap = 0; gap < 6; gap++) row_next_trial(3, gap);
+  endtask
+
   // Hold the RTL's assertions off until the reset has cleared the random
   // start state of a two-state or gate-level run
   initial $assertoff;
@@ -643,7 +858,8 @@ module cpe_tb;
     $display("test %s, cases %p", test_name, case_names);
     clocks.power_on(random_range(6, 20), random_range(2, 6));
     $asserton;
-    case (test_name)
+    split_names(test_name, test_names);
+    foreach (test_names[t]) case (test_names[t])
       "workload": begin
         env.set_policy(0, 100);
         foreach (case_names[i]) run_case(case_names[i]);
@@ -686,7 +902,9 @@ module cpe_tb;
       "reset_min":   test_reset_min();
       "rows":        test_rows();
       "handoff":     test_handoff();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "row_next_reset": test_row_next_reset();
+      "row_next_twice": test_row_next_twice();
+      default:       fail($sformatf("unknown test %s", test_names[t]));
     endcase
     repeat (20) @(posedge clk);
     if (failures == 0) begin

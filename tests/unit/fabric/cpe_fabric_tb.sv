@@ -48,8 +48,10 @@ module cpe_fabric_tb;
   logic [7:0]  cfg_ctu_count;
   logic        cfg_first_row;
   logic        cfg_last_row;
-  logic        cfg_row_seq;
-  logic        row_seq_taken;
+  logic [1:0]  cfg_row_count;
+  logic        cfg_row_align;
+  logic [1:0]  row_taken_next;
+  logic        row_fresh_next;
 
   int errors = 0;
   int checks = 0;
@@ -88,8 +90,10 @@ module cpe_fabric_tb;
     .cfg_ctu_count (cfg_ctu_count),
     .cfg_first_row (cfg_first_row),
     .cfg_last_row  (cfg_last_row),
-    .cfg_row_seq   (cfg_row_seq),
-    .row_seq_taken (row_seq_taken)
+    .cfg_row_count  (cfg_row_count),
+    .cfg_row_align  (cfg_row_align),
+    .row_taken_next (row_taken_next),
+    .row_fresh_next (row_fresh_next)
   );
 
   task automatic fail(string message);
@@ -105,6 +109,7 @@ module cpe_fabric_tb;
 
   logic [65:0] ref_tuple = RESET_TUPLE;
   bit          ref_pending = 1'b1;
+  bit          ref_restart = 1'b1;
   bit          status_checked = 1'b1;
 
   real         history_time [$];
@@ -299,33 +304,46 @@ module cpe_fabric_tb;
 
   // Front model: takes the row setting at a row start
 
-  logic front_first_row;
-  bit   row_start_request = 1'b0;
-  bit   row_start_done = 1'b0;
-  logic taken_first_row;
-  logic taken_last_row;
+  logic       row_fresh = 1'b1;
+  logic [1:0] row_taken = 2'd0;
+  logic       row_take;
+  bit         row_start_request = 1'b0;
+  int         row_takes = 0;
+  int         request_takes = 0;
+  logic       taken_first_row;
+  logic       taken_last_row;
+
+  // The core's flops sample row_taken_next on the take's edge, so every
+  // input of the take settles before that edge and the model's own state
+  // moves by nonblocking assignments. A snapshot that follows hresetn
+  // hides the count, and a row taken under it keeps its old count.
+  assign row_take = row_start_request && row_takes == request_takes && cfg_loaded === 1'b1 &&
+                    (row_fresh || (!cfg_row_align && cfg_row_count != row_taken));
+  assign row_taken_next = rst ? 2'd0 : (row_take && !cfg_row_align) ? cfg_row_count : row_taken;
+  assign row_fresh_next = rst || (row_fresh && !row_take);
 
   always @(posedge clk) begin
     if (rst) begin
-      row_seq_taken <= 1'b0;
-      front_first_row <= 1'b1;
+      row_fresh <= 1'b1;
+      row_taken <= 2'd0;
     end
-    else if (row_start_request && !row_start_done && cfg_loaded && (front_first_row || cfg_row_seq != row_seq_taken)) begin
-      row_seq_taken <= cfg_row_seq;
-      front_first_row <= 1'b0;
-      taken_first_row = cfg_first_row;
-      taken_last_row = cfg_last_row;
-      row_start_done = 1'b1;
+    else if (row_take) begin
+      row_fresh <= 1'b0;
+      row_taken <= row_taken_next;
+      taken_first_row <= cfg_first_row;
+      taken_last_row <= cfg_last_row;
+      row_takes <= row_takes + 1;
     end
   end
 
   task automatic row_start(output bit started);
-    row_start_done = 1'b0;
+    request_takes = row_takes;
     row_start_request = 1'b1;
     started = 1'b0;
     for (int cycle = 0; cycle < 60; cycle++) begin
       @(posedge clk);
-      if (row_start_done) begin
+      #0.01;
+      if (row_takes != request_takes) begin
         started = 1'b1;
         break;
       end
@@ -383,7 +401,7 @@ module cpe_fabric_tb;
       record_tuple();
     end
     if (!hresetn) begin
-      ref_pending = 1'b1;
+      ref_pending = ref_restart;
     end
   end
 
@@ -404,6 +422,7 @@ module cpe_fabric_tb;
     @(posedge clk);
     #(0.05 + 0.9 * $urandom_range(0, 100) / 100.0);
     rst_n = 1'b0;
+    ref_restart = 1'b1;
     @(posedge clk);
     #0.01;
     checks++;
@@ -449,8 +468,8 @@ module cpe_fabric_tb;
     #(2.0 * ROUND_NS);
     check_core_copy(where);
     ahb_read(12'h018, status);
-    if (status[2:0] !== 3'b101) begin
-      fail($sformatf("%s: STATUS 0x%0h after reset, expected 0x5", where, status));
+    if (status[2:0] !== {2'b10, ref_pending}) begin
+      fail($sformatf("%s: STATUS 0x%0h after reset, expected 0x%0h", where, status, {2'b10, ref_pending}));
     end
   endtask
 
@@ -541,6 +560,13 @@ module cpe_fabric_tb;
     end
   endtask
 
+  // wait for the take to come back to the fabric
+  task automatic take_settles();
+    #(2.0 * ROUND_NS);
+    ref_pending = 1'b0;
+    ref_restart = 1'b0;
+  endtask
+
   task automatic test_row_settings();
     logic [31:0] status;
     bit started;
@@ -555,8 +581,7 @@ module cpe_fabric_tb;
     if ({taken_last_row, taken_first_row} !== ref_tuple[65:64]) begin
       fail("first row took the wrong setting");
     end
-    #10;
-    ref_pending = 1'b0;
+    take_settles();
     ahb_read(12'h018, status);
 
     // a later row waits for a write
@@ -575,8 +600,7 @@ module cpe_fabric_tb;
     if (!started || {taken_last_row, taken_first_row} !== 2'b10) begin
       fail("row did not take the second of two ROW_NEXT writes");
     end
-    #10;
-    ref_pending = 1'b0;
+    take_settles();
     ahb_read(12'h018, status);
 
     // a write read back at once shows pending
@@ -587,9 +611,46 @@ module cpe_fabric_tb;
     if (!started || {taken_last_row, taken_first_row} !== 2'b00) begin
       fail("row did not take ROW_NEXT 0");
     end
-    #10;
-    ref_pending = 1'b0;
+    take_settles();
     ahb_read(12'h018, status);
+
+    // a write right behind a take stays pending for the next row
+    ahb_write(12'h014, 32'h1);
+    #(ROUND_NS);
+    row_start(started);
+    ahb_write(12'h014, 32'h2);
+    if (!started || {taken_last_row, taken_first_row} !== 2'b01) begin
+      fail("row did not take the ROW_NEXT written before its start");
+    end
+    #(2.0 * ROUND_NS);
+    ahb_read(12'h018, status);
+    row_start(started);
+    if (!started || {taken_last_row, taken_first_row} !== 2'b10) begin
+      fail("row did not take the ROW_NEXT written behind the previous take");
+    end
+    take_settles();
+    ahb_read(12'h018, status);
+  endtask
+
+  // After hresetn alone, a row waits for a new ROW_NEXT write
+  task automatic take_next_row(string where);
+    bit started;
+    if (ref_restart) begin
+      take_first_row(where);
+      return;
+    end
+    row_start(started);
+    if (started) begin
+      fail($sformatf("%s: row started with no ROW_NEXT written since hresetn", where));
+    end
+    ahb_write(12'h014, {30'd0, 2'($urandom())});
+    #(ROUND_NS);
+    row_start(started);
+    if (!started || {taken_last_row, taken_first_row} !== ref_tuple[65:64]) begin
+      fail($sformatf("%s: row took ROW_NEXT %b with started %b, register holds %b", where,
+                     {taken_last_row, taken_first_row}, started, ref_tuple[65:64]));
+    end
+    take_settles();
   endtask
 
   task automatic take_first_row(string where);
@@ -601,8 +662,7 @@ module cpe_fabric_tb;
     if ({taken_last_row, taken_first_row} !== ref_tuple[65:64]) begin
       fail($sformatf("%s: row took ROW_NEXT %b, register holds %b", where, {taken_last_row, taken_first_row}, ref_tuple[65:64]));
     end
-    #10;
-    ref_pending = 1'b0;
+    take_settles();
   endtask
 
   task automatic test_core_in_reset();
@@ -643,7 +703,7 @@ module cpe_fabric_tb;
     hresetn = 1'b1;
     ahb_drain();
     settle_and_check("first cycle after hresetn");
-    take_first_row("first cycle after hresetn");
+    take_next_row("first cycle after hresetn");
     ahb_read(12'h004, value);
     if (value !== 32'h0000_BEEF) begin
       fail("write in the first cycle after hresetn was lost");
@@ -671,9 +731,11 @@ module cpe_fabric_tb;
             join
           end
         endcase
-        ref_pending = 1'b1;
+        if (mode != 1) begin
+          ref_pending = 1'b1;
+        end
         settle_and_check($sformatf("reset mode %0d step %0d", mode, step));
-        take_first_row($sformatf("reset mode %0d step %0d", mode, step));
+        take_next_row($sformatf("reset mode %0d step %0d", mode, step));
       end
       $display("fabric: reset mode %0d swept, %0d snapshot loads so far", mode, snapshot_changes);
     end

@@ -3,7 +3,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/fabric/unit
+out=${FABRIC_TB_DIR:-build/fabric/unit}
 mkdir -p "$out"
 
 fabric_rtl=(rtl/cpe_fabric.sv rtl/cpe_ahb_slave.sv rtl/cpe_config_crossing.sv rtl/cpe_sync.sv rtl/cpe_reset_sync.sv)
@@ -84,6 +84,14 @@ plant() {
 
 # reads right behind a write see the old LAMBDA
 plant forwarding rtl/cpe_ahb_slave.sv "s/{16'd0, lambda_next}/{16'd0, lambda}/" \
+  cpe_fabric_tb tests/unit/fabric/cpe_fabric_tb.sv "${fabric_rtl[@]}"
+
+# hresetn leaves a ROW_NEXT write pending
+plant reset_write rtl/cpe_ahb_slave.sv "s/align_write <= 1'b0;/align_write <= 1'b1;/" \
+  cpe_fabric_tb tests/unit/fabric/cpe_fabric_tb.sv "${fabric_rtl[@]}"
+
+# a write behind a take is lost until the take comes back
+plant lost_write rtl/cpe_ahb_slave.sv "s/row_writes + 2'd1 != (capture ? taken_count : row_taken)/row_writes == row_taken/" \
   cpe_fabric_tb tests/unit/fabric/cpe_fabric_tb.sv "${fabric_rtl[@]}"
 
 # the kit's model ORs a write into the old word

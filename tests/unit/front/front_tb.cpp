@@ -298,6 +298,7 @@ private:
   // row settings written to the stand-in fabric
   size_t rows_written = 0;
   int row_next_wait = 0;
+  int row_taken = 0;
   uint64_t since_reset = 0;
   int loaded_wait = 0;
 
@@ -401,7 +402,9 @@ void Bench::run_epoch(const Scenario &scenario, int reset_after)
   top->cfg_ctu_count = sc->rows[0].cfg_count;
   top->cfg_first_row = sc->rows[0].first;
   top->cfg_last_row = sc->rows[0].last;
-  top->cfg_row_seq = rnd_below(2);
+  top->cfg_row_count = rnd_below(4);
+  top->cfg_row_align = rnd_below(2);
+  row_taken = 0;
   reset(4 + rnd_below(9));
 
   printf("front_tb: epoch of %zu rows, %zu regions, %zu north and %zu south words\n", sc->rows.size(),
@@ -476,7 +479,8 @@ void Bench::drive()
       top->cfg_ctu_count = row.cfg_count;
       top->cfg_first_row = row.first;
       top->cfg_last_row = row.last;
-      top->cfg_row_seq ^= 1;
+      top->cfg_row_count = (row_taken + 1) & 3;
+      top->cfg_row_align = 0;
       rows_written++;
       row_next_wait = s.row_next_delay ? rnd_below(s.row_next_delay) : 0;
     }
@@ -609,15 +613,23 @@ void Bench::observe()
   src_fired = top->s_src_tvalid && top->s_src_tready;
 
   // A row's first beat waits for its ROW_NEXT.
+  bool row_start = false;
   if (luma_fired) {
     size_t region = luma_beats / 32;
     int row = sc->regions[region].row;
     if (luma_beats % 32 == 0 && sc->row_begin[row] == (int)region) {
       CHECK(rows_written > (size_t)row, "row %d started before its ROW_NEXT", row);
-      CHECK(top->row_seq_taken != top->cfg_row_seq || row == 0, "ROW_NEXT is not pending at the start of row %d",
-            row);
+      CHECK(row == 0 || (!top->cfg_row_align && top->cfg_row_count != row_taken),
+            "ROW_NEXT is not pending at the start of row %d", row);
+      row_start = true;
     }
   }
+
+  // A row keeps the count it took, unless the snapshot follows a fabric
+  // reset.
+  int taken_next = (row_start && !top->cfg_row_align) ? top->cfg_row_count : row_taken;
+  CHECK(top->row_taken_next == taken_next, "row_taken_next is %d, expected %d", top->row_taken_next, taken_next);
+  row_taken = taken_next;
 
   // s_nbr only after the region's record was taken
   if (nbr_fired) {
