@@ -310,7 +310,11 @@ Other clocks and modes
 block's own synchronizers cover every crossing, so you need not relate the
 two clocks. In the scan shift mode both ``clk`` and ``hclk`` run at
 100 MHz from the tester, and every port gets 4.0 ns (40% of the period)
-outside the block.
+outside the block. The shift constraints hold ``scan_en`` at 1 but leave
+``test_mode`` free with that budget, because the timer passes no clock
+through a clock gate whose test enable is held by case analysis, and about
+half the ``clk`` registers would then go untimed. Your own shift
+constraints for the flat netlist must do the same.
 
 Resets
 ======
@@ -328,10 +332,10 @@ The two resets are independent, and either may be asserted alone.
    * - ``rst_n``, active low, asynchronous
      - 4 ``clk`` cycles, with ``clk`` running
      - From the third ``clk`` edge with ``rst_n`` low, every ready and valid output is low. The core loses its passes, regions, FIFOs, LINE window and row position. The AHB slave and its registers keep running.
-     - The core clears its histogram tags and loads the registers, and raises its ready outputs about 132 ``clk`` cycles after ``rst_n`` rises. Restart from the first region of a row.
+     - The core clears its histogram tags and loads the registers. Its ready outputs rise 132 ``clk`` cycles after the first ``clk`` edge with ``rst_n`` high, or later if ``hresetn`` is low then. Restart from the first region of a row.
    * - ``hresetn``, active low, released on ``hclk``
      - 2 ``hclk`` cycles
-     - The AHB slave's registers take their reset values at the first ``hclk`` edge. A transfer whose data phase is cut is lost. The core keeps running with its own copy, and takes the reset values for the regions and rows that start after its next snapshot.
+     - The AHB slave's registers take their reset values at the first ``hclk`` edge. A transfer whose data phase is cut is lost. ``hresetn`` cancels a ``ROW_NEXT`` write that no row has taken and sets nothing pending. ``STATUS[0]`` reads 0 after it and the next row waits for a write made after the reset, except the first row after a core reset, which keeps ``STATUS[0]`` at 1 until it starts and needs no write. The core keeps running with its own copy, and loads the reset values with the first snapshot after release, within 20 ns.
      - A transfer in the first ``hclk`` cycle after release is served.
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB requires,
@@ -366,7 +370,8 @@ with four copies needs 308 cycles a region, so your mode decision and
 reconstruction must start a region's ``s_nbr`` packet within 8 cycles of
 that region's last ``m_cand`` record. Every cycle later adds a cycle to
 each region: the column-of-four simulation measured 300, 308 and 316
-cycles a region for 0, 8 and 16 cycles.
+cycles a region for 0, 8 and 16 cycles. A region's last ``m_pred`` beat
+leaves 6 cycles after its last ``m_cand`` record.
 
 Test
 ====
@@ -400,7 +405,11 @@ The design is not signed off: the utilization of the routed block misses
 the project's own check (55.51% against 54% within a point). These results
 are from run r14, the release run, and from the checks run on its
 databases; they equal run r12's. Both ``signoff run --release`` runs of
-r14 passed (29 checks each).
+r14 passed (29 checks each). They describe release 1.0's RTL, before the
+filter table took H.266's fC and ``ROW_NEXT`` writes were counted, and
+their shift-mode timing held ``test_mode`` at 1, which left the gated
+``clk`` registers without a clock. The current RTL has no signed-off
+layout yet.
 
 .. list-table::
    :header-rows: 1

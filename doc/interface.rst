@@ -171,9 +171,11 @@ Registers
 
 The registers sit on the AHB-Lite slave at byte addresses below 0x100, all
 32 bits wide. Every access takes zero wait states and gives OKAY. ``hsize``
-is not decoded. A write to a read-only or unmapped address is ignored, and a
-read of an unmapped address gives 0. A read that directly follows a write to
-the same register returns the written value.
+and ``haddr[1:0]`` are ignored, so every access reads or writes the whole
+register. Use 32-bit transfers. Bits outside a register's fields read as 0
+and ignore writes. A write to a read-only or unmapped address is ignored,
+and a read of an unmapped address gives 0. A read that directly follows a
+write to the same register returns the written value.
 
 ======= ========== ==== =========== =====================================================
 address name       type reset       function
@@ -184,20 +186,32 @@ address name       type reset       function
 0x00C   RATE_HI    RW   0x00000055  [3:0] rate of candidate 8, [7:4] of candidate 9
 0x010   CTU_COUNT  RW   0x00000078  [7:0] CTUs in a row, 1..255 (0 counts as 1)
 0x014   ROW_NEXT   RW   0x00000003  [0] first row, [1] last row, for the next row
-0x018   STATUS     RO               [0] ROW_NEXT pending, [1] core in reset,
-                                    [2] core configuration loaded
+0x018   STATUS     RO               [0] ROW_NEXT pending, or a core reset whose
+                                    first row has not started, [1] core in reset,
+                                    [2] the core has loaded a configuration
+                                    snapshot since its reset
 ======= ========== ==== =========== =====================================================
 
 Row settings
 ------------
 
-``CTU_COUNT`` and ``ROW_NEXT`` apply to whole rows. The copy takes them at
-the first ``s_luma`` beat of a row and keeps them for that row. A write of
-``ROW_NEXT`` sets ``STATUS[0]``, which clears when a row takes the setting.
-The first row after a core reset starts with the settings that the core
-holds. Every later row waits, with ``s_luma_tready`` low, until ``ROW_NEXT``
-has been written since the previous row started. You therefore write
-``ROW_NEXT`` for the next row whenever ``STATUS[0]`` is 0.
+``CTU_COUNT`` and ``ROW_NEXT`` apply to whole rows. A row takes the values
+of the last configuration snapshot before its first ``s_luma`` beat (a
+write reaches the core within 20 ns) and keeps them for the row. A write of
+``ROW_NEXT`` sets ``STATUS[0]``. A row takes every ``ROW_NEXT`` write that
+its snapshot holds, and ``STATUS[0]`` clears unless a later write is
+pending. A write that the snapshot did not hold stays pending, with
+``STATUS[0]`` at 1, and the next row starts without a further write. Two
+writes close to a row start therefore either both go to that row, which
+takes the second value, or the first goes to that row and the second to the
+row after it. Up to three writes that no row has taken are counted, and a
+further write changes only the values.
+
+A core reset also sets ``STATUS[0]``, and the first row after it clears it.
+That row starts with the settings that the core holds. Every later row
+waits, with ``s_luma_tready`` low, until ``ROW_NEXT`` has been written since
+the previous row took its setting. You therefore write ``ROW_NEXT`` for the
+next row whenever ``STATUS[0]`` reads 0.
 
 ``LAMBDA`` and ``RATE_*`` apply to whole regions, taken at the admission of
 the region's first pass.
@@ -214,6 +228,11 @@ and 4 ``clk`` cycles, so a write reaches the core within 20 ns. A write and
 a region start meet in an order that is free: the region takes either the
 old or the new value of each register, never a mix of bits, and the values
 of one snapshot.
+
+Each round also returns the count of ``ROW_NEXT`` writes that the core's
+rows have taken. ``STATUS[1]`` and ``STATUS[2]`` follow the core within 3
+``hclk`` cycles, and ``STATUS[0]`` follows a row start within 8 ``hclk``
+and 4 ``clk`` cycles, the next round and the request's synchronizer.
 
 Meeting requests
 ================
@@ -244,10 +263,12 @@ later. Release takes the same two stages. A beat that completed before the
 fourth edge is discarded with the rest of the core's state: passes,
 regions, FIFOs, the LINE window and the row position. After reset the core
 clears the histogram tags (128 cycles) and loads a configuration snapshot
-before it raises any ready, about 132 cycles after ``rst_n`` rises. The outside restarts from the first region of
-a row. The AHB slave keeps running and its registers keep their values,
-which reach the core with the next snapshot. ``rst_n`` must stay low for at
-least 4 ``clk`` cycles.
+before it raises any ready. The ready outputs rise 132 ``clk`` cycles
+after the first ``clk`` edge at which ``rst_n`` is high, or later if
+``hresetn`` is low then, because the core first loads a snapshot. The
+outside restarts from the first region of a row. The AHB slave keeps
+running and its registers keep their values, which reach the core with the
+next snapshot. ``rst_n`` must stay low for at least 4 ``clk`` cycles.
 
 ``hresetn`` alone
 -----------------
@@ -255,15 +276,23 @@ least 4 ``clk`` cycles.
 The AHB slave's registers take their reset values on the first ``hclk``
 edge with ``hresetn`` low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
 OKAY. A transfer whose data phase is cut by the reset is lost. The core
-keeps running with its copy and loads the reset values with the next
-snapshot, which applies to the regions and rows that start after it. An
-AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises is served
-normally. ``hresetn`` must stay low for at least 2 ``hclk`` cycles.
+keeps running with its copy and loads the reset values with the first
+snapshot after ``hresetn`` rises, within 20 ns of the release. They apply
+to the regions and rows that start after that snapshot. An AHB transfer in
+the first ``hclk`` cycle after ``hresetn`` rises is served normally.
+``hresetn`` must stay low for at least 2 ``hclk`` cycles.
+
+``hresetn`` cancels a ``ROW_NEXT`` write that no row has taken and sets
+nothing pending. ``STATUS[0]`` reads 0 after it, and the next row waits for
+a write made after the reset. The exception is the first row after a core
+reset. ``STATUS[0]`` stays 1 until that row starts, and it starts without a
+write.
 
 Both resets
 -----------
 
 The two resets are independent. Any overlap, and a reset in any cycle of a
-configuration round, leaves the crossing consistent: the side that did not
-reset sees a toggle that does not match, answers it, and the round
-completes with the fabric's current registers.
+configuration round, leaves the crossing consistent. The core loads only
+whole snapshots, and the first round that starts after both resets have
+been released carries the fabric's current registers and brings
+``STATUS[0]`` up to date.

@@ -112,7 +112,8 @@ modes  ``A[m]``
 51-66  1 2 3 4 6 8 10 12 14 16 18 20 23 26 29 32
 ====== ========================================================================
 
-and the 4-tap filter ``fC[f][k]`` for phase ``f`` (0..31) and tap ``k``:
+and the 4-tap filter ``fC[f][k]`` for phase ``f`` (0..31) and tap ``k``,
+which is H.266's intra interpolation filter:
 
 == ================ == ================ == ================ == ================
 f  fC               f  fC               f  fC               f  fC
@@ -120,11 +121,11 @@ f  fC               f  fC               f  fC               f  fC
 0  0, 64, 0, 0      8  -4, 54, 16, -2   16 -4, 36, 36, -4   24 -2, 16, 54, -4
 1  -1, 63, 2, 0     9  -5, 53, 18, -2   17 -4, 33, 39, -4   25 -2, 15, 55, -4
 2  -2, 62, 4, 0     10 -6, 52, 20, -2   18 -4, 30, 42, -4   26 -2, 14, 56, -4
-3  -2, 60, 7, -1    11 -6, 49, 24, -3   19 -5, 29, 44, -4   27 -3, 12, 57, -2
-4  -2, 58, 10, -2   12 -6, 46, 28, -4   20 -6, 28, 46, -4   28 -2, 10, 58, -2
-5  -2, 57, 12, -3   13 -4, 44, 29, -5   21 -6, 24, 49, -3   29 -2, 7, 60, -1
-6  -2, 56, 14, -4   14 -4, 42, 30, -4   22 -6, 20, 52, -2   30 0, 4, 62, -2
-7  -2, 55, 15, -4   15 -4, 39, 33, -4   23 -5, 18, 53, -2   31 0, 2, 63, -1
+3  -2, 60, 7, -1    11 -6, 49, 24, -3   19 -4, 29, 44, -5   27 -2, 12, 57, -3
+4  -2, 58, 10, -2   12 -6, 46, 28, -4   20 -4, 28, 46, -6   28 -2, 10, 58, -2
+5  -3, 57, 12, -2   13 -5, 44, 29, -4   21 -3, 24, 49, -6   29 -1, 7, 60, -2
+6  -4, 56, 14, -2   14 -4, 42, 30, -4   22 -2, 20, 52, -6   30 0, 4, 62, -2
+7  -4, 55, 15, -2   15 -4, 39, 33, -4   23 -2, 18, 53, -5   31 0, 2, 63, -1
 == ================ == ================ == ================ == ================
 
 For a vertical mode (``m`` >= 34) the main line is ``main[i] = R[clamp(17+i,
@@ -390,13 +391,14 @@ A region's first pass cannot be admitted before the reconstruction of the
 previous region arrives on ``s_nbr``. Under saturated input four passes
 take 256 cycles a region. In the encoder's own loop, the mode decision and
 reconstruction of region N run while region N+1 waits, so a region takes 256
-cycles plus the time by which region N's ``s_nbr`` record arrives later
-than issue cycle 46 of its last pass. That pass's last record leaves about
-78 cycles after its issue starts. The 8K at 100 frames/s rate with four
-copies needs 308 cycles a region, so the encoder's decision and
-reconstruction must return region N's edges within about 52 + 46 - 78 = 20
-cycles of its last record, or the copy falls behind that rate. The
-integration notes repeat this.
+cycles plus the time by which region N+1 is admitted later than issue cycle
+46 of region N's last pass. That pass's last record leaves about 78 cycles
+after its issue starts. When region N's ``s_nbr`` packet starts d cycles
+after that record, region N+1 is admitted about d + 12 cycles after it, so
+a region takes 256 + 78 + 12 + d - 46 = 300 + d cycles. The 8K at
+100 frames/s rate with four copies needs 308 cycles a region, so the
+encoder must start the packet within 8 cycles of the record, as the
+integration guide states.
 
 Micro-architecture
 ==================
@@ -649,4 +651,10 @@ register, with a two-entry skid buffer    buffer's multiplexer (``runs/r06_first
 a phase unit in every prediction lane     run r07, the worst setup paths leave the shared
                                           phase register of a lane row through a buffer
                                           chain across the die (``runs/r07_correlation.rst``)
+H.266's fC in the lane phase table        the table swapped the outer taps of eleven phases
+                                          against H.266's fC, which it names (bench case
+                                          ``filter_phases``)
+``ROW_NEXT`` writes counted, and the      a second write near a row start was lost, and
+core's taken count returned with each     ``hresetn`` alone acted as a write (bench tests
+snapshot round                            ``row_next_reset`` and ``row_next_twice``)
 ========================================= ===================================================

@@ -147,6 +147,13 @@ cfg_rate        40    rate of candidate ``c`` in bits ``4c+3 .. 4c``
 cfg_ctu_count   8
 cfg_first_row   1     ``ROW_NEXT[0]``
 cfg_last_row    1     ``ROW_NEXT[1]``
-cfg_row_seq     1     toggles with every write of ``ROW_NEXT``
-row_seq_taken   1     front: ``cfg_row_seq`` as taken at the last row start
+cfg_row_count   2     ``ROW_NEXT`` writes counted by the fabric, modulo 4
+cfg_row_align   1     first snapshot after ``hresetn``: no write is pending
+row_taken_next  2     front: ``cfg_row_count`` as taken at the last row start,
+                      next-state value, 0 in reset
+row_fresh_next  1     front: the first row after reset has not started,
+                      next-state value
 =============== ===== ===============================================================
+
+The fabric reads ``row_taken_next`` and ``row_fresh_next`` as they were at
+the core's last snapshot load, which also toggles the request.
