@@ -1,0 +1,62 @@
+==================================================================
+r33: layout of the RTL with H.266's fC and counted ROW_NEXT writes
+==================================================================
+
+Commit ``b529293`` changes the RTL twice since release 1.0's layout. The
+lane phase table takes H.266's fC, whose rows the specification had
+printed with the outer taps of phases 5, 6, 7, 13, 19 to 23, 27 and 29
+swapped. The fabric counts ``ROW_NEXT`` writes (two bits, held three ahead
+of the taken count), the snapshot carries the count, and the core returns
+the count that its last row took, with its first-row flag, at each snapshot
+load (``taken_sent``, read by the fabric only in the ``hclk`` cycle in which
+the request leaves its synchronizer). A second write that misses a row's
+snapshot now stays pending for the next row, and ``hresetn`` cancels an
+untaken write instead of making one. Both need a new layout, so this run
+builds the block from a clean clone of that commit in an empty build folder
+under ``/var/cache``, with ``make gds`` at the Makefile's thread counts, on
+a machine of the slower kind of runs r29 to r32 (15 cores, AMD EPYC,
+47 GB), from 16:57 UTC beside the unit and bench work and one CI run.
+
+The shift-mode constraints, which the layout stages do not read, changed
+after this commit (``bd9c200``): ``test_mode`` is no longer held, so the
+clock passes the open clock gate in that mode.
+
+Before the layout
+=================
+
+``signoff`` checks that need no route ran on this run's netlist and global
+placement, from a copy of the checkout whose ``rtl/`` and
+``signoff/cpe.toml`` equal the commit's, with ``files.odb`` pointed at
+``3_3_gpl.odb``::
+
+    PASS  crossings    7 of 7 items passed, 136 s
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  equiv        6 of 6 items passed, 155 s
+
+The crossings check takes the core's taken count as a qualified crossing
+gated by the request synchronizer, and found that structure in the
+netlist. ``make clock-coverage`` in CI found a clock at every one of the
+24,307 register clock pins of CI's global placement in both modes (clk
+24,119, hclk 188), and 11,649 pins without one with the former shift file.
+
+Stages
+======
+
+========================== ======== ======== ==========================================
+stage                      time, s  peak, GB result
+========================== ======== ======== ==========================================
+synthesis (ORFS)           912      0.8      153,966 cells
+floorplan to scan          142      1.1      15 ``clk`` chains of 1,607 to 1,608, one ``hclk`` chain of 188; 1,649 scan enable buffers
+global placement           1,327    1.6
+placement and repair       1,500    3.4      53.92%, SLVT 2.2%, worst setup +2.3 ps against the margin
+clock tree                 581      2.9
+========================== ======== ======== ==========================================
+
+The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
+fabric's write and taken counts, its alignment state, the first-row flags
+and two more holding bits, less the former pending bit and the former taken
+bit's synchronizer. Synthesis gives 68 cells
+fewer than the same machine's synthesis of the former RTL.
+
+This record is written while the run goes on; its later stages follow.

@@ -27,8 +27,22 @@ still **not signed off**, because one of the project's own checks misses:
 the routed block fills 55.51% of the fixed core against 54% within a
 point, and that row stands in `signoff/pending` after four attempts, each
 with its run record (r13, r15, r16, r17). Every other own check passes on
-r14's final database. The RTL of commit `f0ca5a9` is frozen, with three
+r14's final database. The RTL of commit `f0ca5a9` is frozen, with five
 changes since, each with its reason (`doc/plan.rst`, RTL freeze).
+
+The RTL on main has two of those changes that release 1.0 lacks. The
+prediction filter takes H.266's fC, whose rows the specification had
+printed with the outer taps of eleven phases swapped (bench case
+`filter_phases`). The fabric counts `ROW_NEXT` writes and the core returns
+the count that each row took, so a second write near a row start is kept
+for the next row and `hresetn` no longer acts as a write (bench tests
+`row_next_reset` and `row_next_twice`). The shift-mode constraints now
+leave `test_mode` free, because with it held the clock gate passed no
+clock and the gated half of the `clk` registers went untimed in that mode;
+`make clock-coverage` fails on any register without a clock. This RTL has
+no signed-off layout yet. Run r33 (`runs/r33_new_rtl.rst`) builds it from
+commit `b529293`, and the figures below are release 1.0's, of the former
+RTL.
 
 Release 1.0.1 is in preparation (`doc/release.rst`). A clean build of
 release 1.0 on another machine stopped in the ECO's incremental global
@@ -92,20 +106,20 @@ checks.
 Figures come from run r14 (`runs/r14_release.rst`), the release run of
 commit `83fc3f8`, made from synthesis to both `signoff` runs in one
 `make signoff`; its final database gives run r12's figures to the last
-digit. Bench, coverage and mutant figures hold for the RTL of this commit
-(CI and r14).
+digit. Bench, coverage and mutant figures are those of main's RTL and
+benches (CI).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +9.9 ps in `func` (`u_core.u_sequencer` to `u_core.u_reference`), +451.2 ps in `shift`; r10: +15.9 ps | r14 signoff slack |
+| setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +9.9 ps in `func` (`u_core.u_sequencer` to `u_core.u_reference`), +451.2 ps in `shift` (with `test_mode` held, so without the gated registers); r10: +15.9 ps | r14 signoff slack |
 | hold | met at SS, TT and FF | +3.1 ps at SS, +3.5 at TT, +1.4 at FF, in both modes | r14 signoff slack |
 | slew, capacitance | 320 ps, Liberty's | no pin over at any corner (worst 299.9 ps at SS); r11b: 6 pins over | r14 signoff electrical |
 | throughput | one pass every 64 cycles | 64 | bench `workload` |
 | latency, last source beat to last record | at most 84 cycles | 83 | bench `workload`, `latency_jit` |
-| bit-exact function | against the C model | 16 bench items at RTL and 24 gate-level items on the routed netlist pass | r14 signoff bench, gatesim |
+| bit-exact function | against the C model | 16 bench items at RTL pass on main (CI); r14: 24 gate-level items on its routed netlist | signoff bench (CI), r14 gatesim |
 | column of four | no copy stalls, 308 cycles a region | 308.0 for every copy, 110,592 records matched | `make column-sim` |
-| coverage | 90% lines and branches | 100% of 1,541 lines, 99.5% of 633 branches | r14 signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (r14); the pair's bench 30 of 30 and 19 of 20 (seed 7: 29 and 18) | signoff mutants |
+| coverage | 90% lines and branches | 100% of 1,580 lines, 99.4% of 665 branches (r14: 1,541 and 99.5% of 633) | signoff coverage (CI) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20, the pair's bench 30 of 30 and 20 of 20 (earlier runs of the pair: 19 of 20, and 29 and 18 with seed 7) | signoff mutants (CI) |
 | cells | ceiling 290,000 | 154,034 synthesized (sign-off's count), 160,365 routed (23,715 um2 without macros) | r14 |
 | utilization | 54% of the fixed core | 55.51% routed (53.96% placed), a miss of the own check's one-point window | r14 `make utilization` |
 | outline | die 55,070 to 55,085 um2 | die 205.632 x 267.84 um (55,076 um2), core 201.312 x 263.52 um | `flow/settings.mk`, floorplan check |
@@ -127,6 +141,14 @@ digit. Bench, coverage and mutant figures hold for the RTL of this commit
 
 ## What is open
 
+- **The current RTL's layout and sign-off.** H.266's fC, the counted
+  `ROW_NEXT` writes and the shift constraints with `test_mode` free need
+  a new layout and both `signoff` runs. Run r33 (`runs/r33_new_rtl.rst`)
+  builds commit `b529293` from a clean checkout; on this machine the
+  stages to the GDS take about 5.5 h, so the sign-off runs follow in a
+  later session. Before the layout, `signoff` passed the crossings check
+  (7 of 7, with the core's taken count as a qualified crossing) on r33's
+  global placement, and equivalence, structure and size on its netlist.
 - **Release 1.0.1's release run** has not been made: one `make signoff`
   with `--record` and `--release` at both levels from a clean checkout of
   commit `de4c815`. The first attempt, run r20, failed the clock check and
@@ -225,15 +247,17 @@ with a fresh generation, `signoff run --only lock,design,bench,mutants,coverage`
 on `cpe`, `lock,design,bench,mutants` on `cpe_pair` and `--early` on the
 pair's netlist, the flow of `cpe` through global placement with its own
 checks, the floorplan, scan and pin-offset checks (each also on a bad
-input), `signoff run --early` on the placed database, the reset
+input), the clock coverage check on the placed database (also on the
+former shift file, where it must fail), `signoff run --early` on the
+placed database, the reset
 simulation of the RTL with the bad inputs of both its modes, the test
 of the abstract's strap segments, and the settings that make gives each
 stage from the global routes to the final database, with a stand-in for
 OpenROAD (`tests/stage_env_check.sh`, also on a Makefile whose stage
 settings reach other stages and on one whose last ECO round has no full
-route to fall back on, where it must fail). It took 31 minutes in a
-clean clone with an empty HOME at `nice -n 19` beside a detailed route
-(commit `b1d1240`).
+route to fall back on, where it must fail). It took 26 minutes in a
+clean clone with an empty HOME at `nice -n 19` beside a layout run
+(commit `0d5aac6`).
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
 `signoff` on each and the project's own checks (`SIGNOFF_RUN=r14` names
@@ -258,6 +282,7 @@ the block's report. Logs are in `build/logs`. Its parts:
 | `make clock-report` | insertion, skew and handoff register spread at every corner and mode |
 | `make liberty-check` | each view's port setup and hold (the early view for min analysis) against the block's own timing at SS and FF (5 ps), then the check's own test |
 | `make handoff-sdc-check` | the stand-alone SDC against the block's own, port by port at SS (1 ps) |
+| `make clock-coverage` | the registers that each clock reaches in each mode, on the netlist or a database (`COVERAGE_INPUT`); fails on any register clock pin without both edges; `clock-coverage-final` runs it on the final database |
 | `make pin-offsets`, `make utilization` | north and south pin pairs; utilization of the fixed core and SLVT share of the routed block |
 | `make scan-sim` | flush of all 16 scan chains on the layout netlist |
 | `make reset-sim`, `reset-sim-netlist` | four-state reset simulation in Icarus, on the RTL and on the final netlist with the kit's cell models |
