@@ -396,9 +396,8 @@ cycles plus the time by which region N+1 is admitted later than issue cycle
 after its issue starts. When region N's ``s_nbr`` packet starts d cycles
 after that record, region N+1 is admitted about d + 12 cycles after it, so
 a region takes 256 + 78 + 12 + d - 46 = 300 + d cycles. The 8K at
-100 frames/s rate with four copies needs 308 cycles a region, so the
-encoder must start the packet within 8 cycles of the record, as the
-integration guide states.
+100 frames/s rate with four copies needs 308 cycles a region, and the
+integration guide gives the encoder's budget that follows.
 
 Micro-architecture
 ==================
