@@ -51,6 +51,8 @@ floorplan to scan          142      1.1      15 ``clk`` chains of 1,607 to 1,608
 global placement           1,327    1.6
 placement and repair       1,500    3.4      53.92%, SLVT 2.2%, worst setup +2.3 ps against the margin
 clock tree                 581      2.9
+repair after the tree      1,022    4.8      chains by the tree: 9,128 leaf crossings before, 1,642 after
+global routing and repair  3,564    7.1      overflow 0, 1,338,113 um; 572 hold cells sized; setup +4.7 ps, hold 0.0 and -0.1 ps
 ========================== ======== ======== ==========================================
 
 The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
@@ -58,5 +60,11 @@ fabric's write and taken counts, its alignment state, the first-row flags
 and two more holding bits, less the former pending bit and the former taken
 bit's synchronizer. Synthesis gives 68 cells
 fewer than the same machine's synthesis of the former RTL.
+
+Slacks are the stages' own, setup at SS and hold at SS and FF. Run r30's
+global routing, of the former RTL on the same flow, gave setup +16.5 ps
+and hold +0.6 and -2.8 ps with 1,344,525 um of global routes; the stages
+here ran up to 40% longer than r30's (the clock tree repair 1,022 s
+against 712 s) beside the bench work and CI.
 
 This record is written while the run goes on; its later stages follow.
