@@ -49,7 +49,7 @@ stage                      time, s  peak, GB result
 synthesis (ORFS)           912      0.8      153,966 cells
 floorplan to scan          142      1.1      15 ``clk`` chains of 1,607 to 1,608, one ``hclk`` chain of 188; 1,649 scan enable buffers
 global placement           1,327    1.6
-placement and repair       1,500    3.4      53.92%, SLVT 2.2%, worst setup +2.3 ps against the margin
+placement and repair       1,500    3.4      53.92%, SLVT 2.2%, setup +2.3 ps
 clock tree                 581      2.9
 repair after the tree      1,022    4.8      chains by the tree: 9,128 leaf crossings before, 1,642 after
 global routing and repair  3,564    7.1      overflow 0, 1,338,113 um; 572 hold cells sized; setup +4.7 ps, hold 0.0 and -0.1 ps
