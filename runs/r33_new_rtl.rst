@@ -53,6 +53,8 @@ placement and repair       1,500    3.4      53.92%, SLVT 2.2%, setup +2.3 ps
 clock tree                 581      2.9
 repair after the tree      1,022    4.8      chains by the tree: 9,128 leaf crossings before, 1,642 after
 global routing and repair  3,564    7.1      overflow 0, 1,338,113 um; 572 hold cells sized; setup +4.7 ps, hold 0.0 and -0.1 ps
+detailed routing           3,396    27.1     0 router violations, 1,071,853 um, 1,820,418 vias
+fill, extraction           416      5.0      on this extraction: setup -3.7 ps, hold -19.3 and -14.9 ps, handoff spread 14.2 ps
 ========================== ======== ======== ==========================================
 
 The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
