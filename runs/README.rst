@@ -40,7 +40,7 @@ r29  release run of de4c815, stopped global rt. +20.3   0       -0.1    0       
 r30  release 1.1's flow, clean build final      +22.0   0       +2.1    0        0       23,556
 r31  release run of de4c815, stopped placement
 r32  last ECO round, wires kept      final      +21.6   0       +2.0    0        0       23,556
-r33  RTL with fC, counted ROW_NEXT   route      -3.7            -19.3   0        0
+r33  RTL with fC, counted ROW_NEXT   ECO        -3.1    -0.004  +3.2    0        0
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before

@@ -55,6 +55,7 @@ repair after the tree      1,022    4.8      chains by the tree: 9,128 leaf cros
 global routing and repair  3,564    7.1      overflow 0, 1,338,113 um; 572 hold cells sized; setup +4.7 ps, hold 0.0 and -0.1 ps
 detailed routing           3,396    27.1     0 router violations, 1,071,853 um, 1,820,418 vias
 fill, extraction           416      5.0      on this extraction: setup -3.7 ps, hold -19.3 and -14.9 ps, handoff spread 14.2 ps
+ECO                        1,141    9.3      983 cells added, 236 resized; handoff spread 14.2 to 3.4 ps; setup -3.1 ps, hold +14.3 and +3.2 ps
 ========================== ======== ======== ==========================================
 
 The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
@@ -68,5 +69,21 @@ global routing, of the former RTL on the same flow, gave setup +16.5 ps
 and hold +0.6 and -2.8 ps with 1,344,525 um of global routes; the stages
 here ran up to 40% longer than r30's (the clock tree repair 1,022 s
 against 712 s) beside the bench work and CI.
+
+The ECO left one setup miss, on the port path from ``s_luma_tvalid`` to
+``u_front.u_ingress.u_luma.in_ready``, whose register sits on an early
+leaf (248.8 ps against the 301.0 ps of the budget's mean arrival at SS).
+The ECO's setup repair made it worse before it gave up::
+
+    0* | ... |   -3.724 |   -27824.8 |       -3.7 |      1 | u_front.u_ingress.u_luma.in_ready$_SDFF_PP0_/D
+   10* | ... |   -8.998 |   -27830.1 |       -9.0 |      1 | u_front.u_ingress.u_luma.in_ready$_SDFF_PP0_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+At global routing the same path had +4.7 ps. From the port, after the
+``s_luma_tready`` and ``s_luma_tvalid`` NAND, it passes seven levels of
+``OR3x1`` and ``OR2x2`` cells and four wire buffers before the register.
+Whether synthesis built that OR tree around the new pending test
+(``cfg_row_count`` against ``row_taken``, which replaced a one-bit XOR in
+the same ``luma_allow`` term) or around the row-end compare was not traced.
 
 This record is written while the run goes on; its later stages follow.
