@@ -82,8 +82,18 @@ The ECO's setup repair made it worse before it gave up::
 At global routing the same path had +4.7 ps. From the port, after the
 ``s_luma_tready`` and ``s_luma_tvalid`` NAND, it passes seven levels of
 ``OR3x1`` and ``OR2x2`` cells and four wire buffers before the register.
-Whether synthesis built that OR tree around the new pending test
-(``cfg_row_count`` against ``row_taken``, which replaced a one-bit XOR in
-the same ``luma_allow`` term) or around the row-end compare was not traced.
+The register's fan-in on the synthesized netlist (``get_fanin
+-startpoints_only``) holds ``s_luma_tvalid`` and 39 registers: the row
+position counters of the downsampler (``in_beat``, ``in_region``,
+``in_ctu``, ``in_last_ctu``), the ingress skid buffer, ``row_fresh``,
+``cfg_loaded`` and the new pending test's ``cfg_row_count``,
+``cfg_row_align`` and ``row_taken``, which replaced a one-bit XOR in the
+same ``luma_allow`` term. Which of these inputs made synthesis put the
+port's NAND at the bottom of the OR tree was not traced. The term that
+depends on registers alone (``row_fresh`` and the pending test) can be
+registered a cycle early, which delays nothing but a row start, and the
+row-end compare can be registered as a last-beat flag; either is an RTL
+change with its own layout, and a scripted ECO on the routed database is
+the other way. Neither was tried in this run.
 
 This record is written while the run goes on; its later stages follow.
