@@ -83,17 +83,17 @@ At global routing the same path had +4.7 ps. From the port, after the
 ``s_luma_tready`` and ``s_luma_tvalid`` NAND, it passes seven levels of
 ``OR3x1`` and ``OR2x2`` cells and four wire buffers before the register.
 The register's fan-in on the synthesized netlist (``get_fanin
--startpoints_only``) holds ``s_luma_tvalid`` and 39 registers: the row
-position counters of the downsampler (``in_beat``, ``in_region``,
-``in_ctu``, ``in_last_ctu``), the ingress skid buffer, ``row_fresh``,
-``cfg_loaded`` and the new pending test's ``cfg_row_count``,
-``cfg_row_align`` and ``row_taken``, which replaced a one-bit XOR in the
-same ``luma_allow`` term. Which of these inputs made synthesis put the
-port's NAND at the bottom of the OR tree was not traced. The term that
-depends on registers alone (``row_fresh`` and the pending test) can be
-registered a cycle early, which delays nothing but a row start, and the
-row-end compare can be registered as a last-beat flag; either is an RTL
-change with its own layout, and a scripted ECO on the routed database is
-the other way. Neither was tried in this run.
+-startpoints_only``) holds ``s_luma_tvalid`` and 39 registers, among them
+the new pending test's ``cfg_row_count``, ``cfg_row_align`` and
+``row_taken``. The OR chain is not that test: the path to ``in_ctu[7]``
+shares its first five levels, which are the row position's increment and
+row-end compare with the push folded in. The former RTL's netlist,
+synthesized on this machine from commit ``95fa33f``, has the same path with
+ideal clocks (arrival 765.7 ps there, 759.6 ps here, both from the port's
+400 ps), so the RTL change did not lengthen it. What moved is the layout:
+the register's early leaf costs 52 ps against the budget's mean arrival.
+A scripted ECO on the routed database, or a row-end flag registered a beat
+early in the downsampler (an RTL change with its own layout), are the ways
+left. Neither was tried in this run.
 
 This record is written while the run goes on; its later stages follow.
