@@ -149,6 +149,14 @@ benches (CI).
   later session. Before the layout, `signoff` passed the crossings check
   (7 of 7, with the core's taken count as a qualified crossing) on r33's
   global placement, and equivalence, structure and size on its netlist.
+  r33's ECO left setup at -3.1 ps at SS on its own estimate, on the port
+  path from `s_luma_tvalid` to the luma ingress ready register, which sits
+  on a clock leaf 52 ps earlier than the budget's mean arrival; the path's
+  logic is the former RTL's, and the ECO's setup repair gave up on it
+  (RSZ-0062). Hold was +14.3 and +3.2 ps at SS and FF there. A scripted
+  ECO on the routed database, or a row-end flag registered a beat early,
+  is the next step; until one of them is run, the new layout is expected
+  to miss setup at sign-off by a few ps.
 - **Release 1.0.1's release run** has not been made: one `make signoff`
   with `--record` and `--release` at both levels from a clean checkout of
   commit `de4c815`. The first attempt, run r20, failed the clock check and
