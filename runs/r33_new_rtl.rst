@@ -56,6 +56,7 @@ global routing and repair  3,564    7.1      overflow 0, 1,338,113 um; 572 hold 
 detailed routing           3,396    27.1     0 router violations, 1,071,853 um, 1,820,418 vias
 fill, extraction           416      5.0      on this extraction: setup -3.7 ps, hold -19.3 and -14.9 ps, handoff spread 14.2 ps
 ECO                        1,141    9.3      983 cells added, 236 resized; handoff spread 14.2 to 3.4 ps; setup -3.1 ps, hold +14.3 and +3.2 ps
+ECO detailed routing       3,652    27.5     0 router violations, 1,072,396 um, 1,828,664 vias
 ========================== ======== ======== ==========================================
 
 The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
