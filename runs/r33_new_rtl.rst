@@ -57,6 +57,8 @@ detailed routing           3,396    27.1     0 router violations, 1,071,853 um, 
 fill, extraction           416      5.0      on this extraction: setup -3.7 ps, hold -19.3 and -14.9 ps, handoff spread 14.2 ps
 ECO                        1,141    9.3      983 cells added, 236 resized; handoff spread 14.2 to 3.4 ps; setup -3.1 ps, hold +14.3 and +3.2 ps
 ECO detailed routing       3,652    27.5     0 router violations, 1,072,396 um, 1,828,664 vias
+ECO fill, extraction       454      5.0      on this extraction: setup -8.6 ps (TNS -9.2 ps), hold -2.0 and +1.5 ps
+last ECO round             505      7.6      stopped in its slew repair on RSZ-0074
 ========================== ======== ======== ==========================================
 
 The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
@@ -97,4 +99,33 @@ A scripted ECO on the routed database, or a row-end flag registered a beat
 early in the downsampler (an RTL change with its own layout), are the ways
 left. Neither was tried in this run.
 
-This record is written while the run goes on; its later stages follow.
+The last ECO round
+==================
+
+The round read the extraction of the ECO's route, found hold misses, and
+stopped in its first command, the slew and capacitance repair, on a net
+whose global route does not reach both pins::
+
+    on the extraction of the ECO's route, worst hold -2.0 ps, 0 slew and 0 capacitance violations: repaired
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_core.u_reference.iss_dy\[44\]$_DFF_P_/QN' and net '_013472_' at grid (49305, 174135): found route to 1 pins, expected 2
+    Error: eco.tcl, 324 RSZ-0074
+    make: *** [Makefile:139: .../build/cpe/6_5_hold.odb] Error 1
+
+``make gds`` ended there at 22:09 UTC, 5.2 h after its start, with no final
+database, GDS, own checks or ``signoff`` run. The round had run on run
+r30's route (r30, r32) without this error. Why the ECO's incremental global
+route left net ``_013472_`` with a guide to one of its two pins was not
+found; the round's repair reads global-route parasitics for the nets it
+changes, and one broken guide stops it. The extraction also shows setup
+-8.6 ps at SS, worse than the ECO's own estimate of -3.1 ps, which the last
+round does not repair (it repairs hold, slew and capacitance only).
+
+Not run
+=======
+
+The final stage, the GDS, the views, the pair's layout, both ``signoff``
+runs, the shift-mode timing with ``test_mode`` free on a layout, and the
+own checks on the new layout (clock report, clock coverage, pin offsets,
+utilization, scan flush, reset simulation of the netlist, Liberty and
+hand-off SDC checks, the pair's flat timing). The build folder of this run
+is under ``/var/cache`` and is not committed.

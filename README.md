@@ -40,9 +40,9 @@ for the next row and `hresetn` no longer acts as a write (bench tests
 leave `test_mode` free, because with it held the clock gate passed no
 clock and the gated half of the `clk` registers went untimed in that mode;
 `make clock-coverage` fails on any register without a clock. This RTL has
-no signed-off layout yet. Run r33 (`runs/r33_new_rtl.rst`) builds it from
-commit `b529293`, and the figures below are release 1.0's, of the former
-RTL.
+no signed-off layout yet: run r33 (`runs/r33_new_rtl.rst`) took commit
+`b529293` through the ECO's detailed route and stopped in the last ECO
+round. The figures below are release 1.0's, of the former RTL.
 
 Release 1.0.1 is in preparation (`doc/release.rst`). A clean build of
 release 1.0 on another machine stopped in the ECO's incremental global
@@ -144,19 +144,21 @@ benches (CI).
 - **The current RTL's layout and sign-off.** H.266's fC, the counted
   `ROW_NEXT` writes and the shift constraints with `test_mode` free need
   a new layout and both `signoff` runs. Run r33 (`runs/r33_new_rtl.rst`)
-  builds commit `b529293` from a clean checkout; on this machine the
-  stages to the GDS take about 5.5 h, so the sign-off runs follow in a
-  later session. Before the layout, `signoff` passed the crossings check
-  (7 of 7, with the core's taken count as a qualified crossing) on r33's
-  global placement, and equivalence, structure and size on its netlist.
-  r33's ECO left setup at -3.1 ps at SS on its own estimate, on the port
-  path from `s_luma_tvalid` to the luma ingress ready register, which sits
-  on a clock leaf 52 ps earlier than the budget's mean arrival; the path's
-  logic is the former RTL's, and the ECO's setup repair gave up on it
-  (RSZ-0062). Hold was +14.3 and +3.2 ps at SS and FF there. A scripted
-  ECO on the routed database, or a row-end flag registered a beat early,
-  is the next step; until one of them is run, the new layout is expected
-  to miss setup at sign-off by a few ps.
+  built commit `b529293` from a clean checkout through the ECO's detailed
+  route (0 router violations) in 5.2 h and stopped in the last ECO round:
+  its slew repair met a net whose global route reaches one of its two pins
+  (RSZ-0074), so there is no final database, GDS or `signoff` run of the
+  new RTL. The extraction of the ECO's route reads setup -8.6 ps at SS and
+  hold -2.0 and +1.5 ps at SS and FF. The setup miss is the port path from
+  `s_luma_tvalid` to the luma ingress ready register, which sits on a
+  clock leaf 52 ps earlier than the budget's mean arrival; the path's logic
+  is the former RTL's, and the ECO's setup repair gave up on it (RSZ-0062,
+  -3.1 ps on its own estimate). The broken guide in the last round, and a
+  scripted ECO or a row-end flag registered a beat early for that path,
+  are the next steps. Before the layout, `signoff` passed the crossings
+  check (7 of 7, with the core's taken count as a qualified crossing) on
+  r33's global placement, and equivalence, structure and size on its
+  netlist.
 - **Release 1.0.1's release run** has not been made: one `make signoff`
   with `--record` and `--release` at both levels from a clean checkout of
   commit `de4c815`. The first attempt, run r20, failed the clock check and
