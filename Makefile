@@ -115,7 +115,7 @@ $(BUILD_DIR)/6_1_fill.spef: flow/extract.tcl $(BUILD_DIR)/6_1_fill.odb $(LOAD)
 	mkdir -p $(BUILD_DIR)/logs && $(TIMED) $(OPENROAD) $< 2>&1 | tee $(BUILD_DIR)/logs/6_1_extract.log
 
 $(BUILD_DIR)/6_2_eco.odb: private export ECO_MODE = first
-$(BUILD_DIR)/6_2_eco.odb: flow/eco.tcl $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/6_1_fill.spef $(CPE_SDC) $(LOAD)
+$(BUILD_DIR)/6_2_eco.odb: flow/eco.tcl flow/port_eco.tcl $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/6_1_fill.spef $(CPE_SDC) $(LOAD)
 	$(STAGE)
 
 $(BUILD_DIR)/6_3_eco_route.odb: private export ROUTE_FROM = 6_2_eco
@@ -128,14 +128,16 @@ $(BUILD_DIR)/6_4_eco_fill.odb: private export FILL_TO = 6_4_eco_fill
 $(BUILD_DIR)/6_4_eco_fill.odb: flow/fill.tcl $(BUILD_DIR)/6_3_eco_route.odb $(LOAD)
 	$(STAGE)
 
-# The ECO's last round: hold misses on the extraction of its route, if any,
-# repaired and routed again (flow/eco.tcl, ECO_MODE hold)
+# The ECO's last round: input port paths that miss setup expanded
+# (flow/port_eco.tcl), hold, slew and capacitance misses on the extraction
+# of its route repaired, if any, and routed again (flow/eco.tcl, ECO_MODE
+# hold)
 $(BUILD_DIR)/6_4_eco_fill.spef: private export EXTRACT_FROM = 6_4_eco_fill
 $(BUILD_DIR)/6_4_eco_fill.spef: flow/extract.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(LOAD)
 	mkdir -p $(BUILD_DIR)/logs && $(TIMED) $(OPENROAD) $< 2>&1 | tee $(BUILD_DIR)/logs/6_4_extract.log
 
 $(BUILD_DIR)/6_5_hold.odb: private export ECO_MODE = hold
-$(BUILD_DIR)/6_5_hold.odb: flow/eco.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(BUILD_DIR)/6_4_eco_fill.spef $(CPE_SDC) $(LOAD)
+$(BUILD_DIR)/6_5_hold.odb: flow/eco.tcl flow/port_eco.tcl $(BUILD_DIR)/6_4_eco_fill.odb $(BUILD_DIR)/6_4_eco_fill.spef $(CPE_SDC) $(LOAD)
 	$(STAGE)
 
 $(BUILD_DIR)/6_6_hold_route.odb: private export ROUTE_FROM = 6_5_hold

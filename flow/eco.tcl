@@ -231,6 +231,17 @@ if { !$eco_hold_only } {
   }
 }
 
+# The last round expands the input port paths that miss setup
+# (flow/port_eco.tcl), before the estimate below, for the same reason as
+# the clock edits
+source $::env(PROJECT_ROOT)/flow/port_eco.tcl
+set port_eco_endpoints 0
+set port_eco_new_nets {}
+set port_eco_changed_nets {}
+if { $eco_hold_only } {
+  set port_eco_endpoints [port_eco_run]
+}
+
 # Estimate every net on its global route, then read the SPEF over it once
 # more, so that the repairs estimate every net they create or change on its
 # new global route. Without the estimate they fell back to wire-load
@@ -239,7 +250,81 @@ if { !$eco_hold_only } {
 # nets that edits made after it leave without parasitics (EST-0104, run
 # r11). The moved registers' two nets keep their SPEF of before the move
 # until the final extraction.
-estimate_parasitics -global_routing
+#
+# A net whose kept global route misses one of its pins gets no estimate
+# for that pin (EST-0026), and the slew repair stops on it (RSZ-0074): in
+# run r33 the first round's incremental route left 16 such nets, each on
+# one of its hold cells, and the last round, then estimating on global
+# routes too, stopped on one. Should the first round's estimate meet such
+# nets, it routes them again globally and estimates again; a missing route
+# after three passes stops the stage.
+
+# The router routes a net again when its pins change: each listed net has
+# one of its loads taken off and put back. grt::add_net_to_route alone left
+# net30718's route as it was (run r33).
+proc route_again { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $net
+      grt::add_net_to_route $net
+      return
+    }
+  }
+  stage_fail "net [$net getName] has no load to route it again by"
+}
+
+proc estimate_on_routes { nets } {
+  set block [ord::get_db_block]
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    if { [llength $nets] } {
+      foreach name $nets {
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          stage_fail "no net $name to route again"
+        }
+        route_again $net
+      }
+      if { [catch { global_route -end_incremental {*}$::env(GRT_ARGS) } error] } {
+        stage_fail "global routing of [llength $nets] nets: $error"
+      }
+      if { [catch { global_route -start_incremental } error] } {
+        stage_fail "incremental global routing: $error"
+      }
+      puts "[llength $nets] nets routed again globally: [lrange $nets 0 19]"
+    }
+    utl::teeStringBegin
+    estimate_parasitics -global_routing
+    set messages [utl::teeStringEnd]
+    set missing [dict create]
+    foreach {line name} [regexp -all -line -inline {EST-0026\].* in net (\S+)\.$} $messages] {
+      dict set missing $name 1
+    }
+    if { [regexp -line {EST-0026\].*$} [regsub -all -line {EST-0026\].* in net \S+\.$} $messages ""]] } {
+      stage_fail "an EST-0026 message without a net name"
+    }
+    set nets [dict keys $missing]
+    if { ![llength $nets] } {
+      puts "every net's global route reaches its pins"
+      return
+    }
+    puts "pass $pass: [llength $nets] nets with a global route that misses a pin"
+  }
+  stage_fail "[llength $nets] nets still miss a pin after three global routes: [lrange $nets 0 9]"
+}
+
+# The last round estimates on placement instead. On the global routes that
+# the first round's incremental route leaves, the repairs in run r33 found
+# net after net whose route they could not follow from its driver to its
+# loads (RSZ-0074, 23 nets within three minutes, among them nets of the
+# main route's repairs that the first round had not changed), though the
+# first round had repaired on the main route's guides without one. The last
+# round changes few nets, and each one's SPEF is read over the estimate.
+if { $eco_hold_only } {
+  estimate_parasitics -placement
+} else {
+  estimate_on_routes {}
+}
 foreach corner $stage_corners {
   read_spef -corner $corner $build/$eco_from.spef
 }
@@ -255,7 +340,10 @@ if { $eco_hold_only } {
   lassign $counts slew_violations cap_violations
   set found [format "worst hold %.1f ps, %d slew and %d capacitance violations" $worst_hold \
     $slew_violations $cap_violations]
-  if { $worst_hold >= 0 && $slew_violations == 0 && $cap_violations == 0 } {
+  set worst_setup [sta::worst_slack -max]
+  append found [format ", worst setup %.1f ps, %d port paths expanded" $worst_setup $port_eco_endpoints]
+  if { $worst_hold >= 0 && $slew_violations == 0 && $cap_violations == 0 && $worst_setup >= 0 &&
+       $port_eco_endpoints == 0 } {
     puts "on the extraction of the ECO's route, $found: the database goes on unchanged"
     finish_stage $eco_to
     exit
@@ -297,6 +385,42 @@ proc new_hold_cells { before } {
   }
   return $cells
 }
+# A repair that builds a buffer tree on a net whose global route misses a
+# pin stops (RSZ-0074), with or without an EST-0026 message before it. In
+# run r33, with the last round on global-route estimates, net30718 stopped
+# it again after it had been routed again: its driver's pin spans two
+# gcells, and the router and the repair put it in different ones. Should
+# a repair stop so, the net is left to the detailed route as it is: the
+# repair runs again with the net dont_touch, up to 40 nets, and the stage
+# lifts dont_touch after its repairs and names the nets in its log. A
+# repair that stops otherwise stops the stage.
+set untouched_nets {}
+proc with_routes_mended { command } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { $attempt <= 40 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { uplevel 1 $command } error]
+    set messages [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $messages -> name] } {
+      stage_fail "$command: $error"
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      stage_fail "$command: RSZ-0074 on net $name, which is not in the database"
+    }
+    if { [lsearch -exact $::untouched_nets $name] >= 0 } {
+      stage_fail "$command: RSZ-0074 again on net $name, which is dont_touch"
+    }
+    $net setDoNotTouch 1
+    lappend ::untouched_nets $name
+    puts "net $name left as routed (RSZ-0074); [lindex $command 0] runs again"
+  }
+  stage_fail "$command: still RSZ-0074 after 40 nets left as routed"
+}
+
 if { !$eco_hold_only } {
   repair_design_small_buffers 0 -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
@@ -313,15 +437,24 @@ if { !$eco_hold_only } {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
   set_dont_use $::env(HOLD_CELLS)
 } else {
-  # The last round repairs slew and capacitance, then hold to its own margin
-  repair_design_small_buffers 0 -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $eco_max_wire_length
+  # The last round repairs slew and capacitance, setup if it still misses,
+  # then hold to its own margin
+  with_routes_mended { repair_design_small_buffers 0 -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -max_wire_length $eco_max_wire_length }
+  if { [sta::worst_slack -max] < 0 } {
+    with_routes_mended { repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal }
+  }
   unset_dont_use $::env(HOLD_CELLS)
   size_hold_cells [hold_cells] $::env(HOLD_FIX_MARGIN) $::env(ECO_SETUP_MARGIN) 0
-  repair_timing -hold -hold_margin $::env(HOLD_FIX_MARGIN) -max_buffer_percent 1
+  with_routes_mended { repair_timing -hold -hold_margin $::env(HOLD_FIX_MARGIN) -max_buffer_percent 1 }
   size_hold_cells [new_hold_cells $before] $::env(HOLD_FIX_MARGIN) $::env(ECO_SETUP_MARGIN) 1
-  repair_timing -hold -hold_margin $::env(HOLD_FIX_MARGIN) -max_buffer_percent 1
+  with_routes_mended { repair_timing -hold -hold_margin $::env(HOLD_FIX_MARGIN) -max_buffer_percent 1 }
   set_dont_use $::env(HOLD_CELLS)
 }
+foreach name $untouched_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+puts "[llength $untouched_nets] nets left out of the repairs for RSZ-0074: $untouched_nets"
 
 # Slew once more, since the hold buffers drive nets that the first repair
 # never saw: 5 pins over the limit at SS after run r09's ECO, all on nets
