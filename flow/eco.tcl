@@ -385,15 +385,17 @@ proc new_hold_cells { before } {
   }
   return $cells
 }
+
 # A repair that builds a buffer tree on a net whose global route misses a
 # pin stops (RSZ-0074), with or without an EST-0026 message before it. In
 # run r33, with the last round on global-route estimates, net30718 stopped
-# it again after it had been routed again: its driver's pin spans two
-# gcells, and the router and the repair put it in different ones. Should
-# a repair stop so, the net is left to the detailed route as it is: the
-# repair runs again with the net dont_touch, up to 40 nets, and the stage
-# lifts dont_touch after its repairs and names the nets in its log. A
-# repair that stops otherwise stops the stage.
+# it again after it had been routed again (each of its pins crosses a
+# gcell boundary, its guides reach one of each pin's gcells, and the router
+# gave it the same route again); the cause was not found. Should a repair stop so,
+# the net is left to the detailed route as it is: the repair runs again
+# with the net dont_touch, up to 40 nets, and the stage lifts dont_touch
+# after its repairs and names the nets in its log. A repair that stops
+# otherwise stops the stage.
 set untouched_nets {}
 proc with_routes_mended { command } {
   set block [ord::get_db_block]

@@ -58,7 +58,8 @@ fill, extraction           416      5.0      on this extraction: setup -3.7 ps, 
 ECO                        1,141    9.3      983 cells added, 236 resized; handoff spread 14.2 to 3.4 ps; setup -3.1 ps, hold +14.3 and +3.2 ps
 ECO detailed routing       3,652    27.5     0 router violations, 1,072,396 um, 1,828,664 vias
 ECO fill, extraction       454      5.0      on this extraction: setup -8.6 ps (TNS -9.2 ps), hold -2.0 and +1.5 ps
-last ECO round             505      7.6      stopped in its slew repair on RSZ-0074
+last ECO round, try 1      505      7.6      stopped in its slew repair on RSZ-0074
+last ECO round, try 6      872      9.2      2 port paths expanded; 91 cells added, 8 resized, 10 removed; setup +5.3 ps, hold +2.2 and +2.4 ps
 ========================== ======== ======== ==========================================
 
 The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
@@ -111,14 +112,85 @@ whose global route does not reach both pins::
     Error: eco.tcl, 324 RSZ-0074
     make: *** [Makefile:139: .../build/cpe/6_5_hold.odb] Error 1
 
-``make gds`` ended there at 22:09 UTC, 5.2 h after its start, with no final
-database, GDS, own checks or ``signoff`` run. The round had run on run
-r30's route (r30, r32) without this error. Why the ECO's incremental global
-route left net ``_013472_`` with a guide to one of its two pins was not
-found; the round's repair reads global-route parasitics for the nets it
-changes, and one broken guide stops it. The extraction also shows setup
--8.6 ps at SS, worse than the ECO's own estimate of -3.1 ps, which the last
-round does not repair (it repairs hold, slew and capacitance only).
+``make gds`` ended there at 22:09 UTC, 5.2 h after its start. The next
+session took the round up again on the same build folder, with the flow
+of commit ``1a8ad89`` copied into the run's checkout (``flow/eco.tcl``
+and the new ``flow/port_eco.tcl``), and ``make -o 6_2_eco.odb`` so that
+the first round, whose script had changed only in steps that it does not
+take, was not run again.
+
+The broken global routes
+------------------------
+
+The stopped round's estimate had printed EST-0026 ("missing route to
+pin") for 16 nets, ``_013472_`` among them, each on a hold cell of the
+first round. Tries on this database, each a new session of the stage:
+
+=== =============================================================== ====================================================
+try what the round did with a net that the repair stopped on         result
+=== =============================================================== ====================================================
+1   nothing (the flow of ``b529293``)                                 RSZ-0074 on ``_013472_``
+2   EST-0026 nets and the port step's nets routed again globally     stopped on a net that the port step had removed (fixed)
+3   as 2, then a net with RSZ-0074 routed again                      EST-0026 gone; RSZ-0074 on ``net30718``, again after its reroute
+4   as 3, the net's load taken off and put back first                 the same route, RSZ-0074 on ``net30718`` again
+5   as 4, then the net left as routed (dont_touch)                    23 nets in three minutes, stopped by hand
+6   estimate on placement, SPEF read over it                          passed
+=== =============================================================== ====================================================
+
+``net30718`` has three pins within 1.4 um, and each pin's shape crosses
+a gcell boundary (the driver's from y 129.897 to 130.113 um across
+129.960, the loads' across x 189.810 and 190.950); its guides reach
+one of each pin's gcells, not the driver's upper one. Routed again, it
+got the same route. Why the repair does not follow it was not found. The
+nets of try 5 include nets of the main route's repairs (``load_slew*``,
+``fanout*``) that the first round had not changed, and the first round
+had repaired on the main route's guides without one such stop. Why the
+guides that the first round's incremental route writes back are not
+followed by the repair was not found; the last round now estimates on
+placement, as it changes few nets and reads the SPEF over every net that
+it does not change.
+
+The setup miss
+--------------
+
+``s_luma_tvalid`` enters at the west edge 222 um up the core, next to the
+ready register, and the path ran 170 um south through four wire buffers
+to the downsampler's row-end chain (``OR3x1``, placed at 43 to 55 um
+beside its position counters) and 170 um back through four more. The
+round now expands such port paths (``flow/port_eco.tcl``): for each
+endpoint whose worst setup path starts at an input port and misses, it
+builds the register's next value once for each value of the port's
+buffered net, each copy from the cone's cells at their places with the
+fixed value carried through the cells' Liberty functions, and selects
+between the two with that net beside the register (``INVx2`` and
+``AO22x1``). The former cone cells that drive nothing then are removed.
+A simulation of the new cone against the former one on 1,024 random
+values of its inputs stops the stage on any difference; with
+``PORT_ECO_PLANT=swap`` (the selector's data inputs swapped) it stopped,
+as it should, on 80 of the 1,024 values::
+
+    port ECO: s_luma_tvalid to u_front.u_ingress.u_luma.in_ready$_SDFF_PP0_ misses setup by 8.6 ps
+    port ECO: u_front.u_ingress.u_luma.in_ready$_SDFF_PP0_/D, 24 cells between s_luma_tvalid's buffered net net21768 and D
+    port ECO: u_front.u_ingress.u_luma.in_ready$_SDFF_PP0_/D: 40 cells added, 8 former cone cells removed
+    port ECO: u_front.u_ingress.u_luma.in_ready$_SDFF_PP0_/D equals the former cone on 1024 random values of its 19 inputs
+    port ECO: s_luma_tvalid to u_front.u_downsampler.in_ctu\[7\]$_SDFFE_PP0P_ misses setup by 0.6 ps
+    port ECO: u_front.u_downsampler.in_ctu\[7\]$_SDFFE_PP0P_/D, 20 cells between s_luma_tvalid's buffered net net21768 and D
+    port ECO: u_front.u_downsampler.in_ctu\[7\]$_SDFFE_PP0P_/D: 28 cells added, 2 former cone cells removed
+    port ECO: u_front.u_downsampler.in_ctu\[7\]$_SDFFE_PP0P_/D equals the former cone on 1024 random values of its 22 inputs
+
+That simulation covers the cone alone; ``signoff``'s equivalence check
+of the final netlist against the RTL is the sign-off of the change.
+
+On the extraction with the new cells estimated, the round then read
+setup +6.7 ps and hold -22.0 and -23.1 ps at SS and FF. Its slew repair
+added 18 buffers on 17 nets (14 long wires, the copies' outputs among
+them), and its new setup repair, which runs when setup misses, took
+``in_ctu[6]`` from -7.9 ps to +5.3 ps (3 cells resized, 1 buffer). The
+hold repair found 4 endpoints under its 2 ps margin and added 4 hold
+cells. After the repairs: setup +5.3 ps, hold +2.2 and +2.4 ps at SS and
+FF (extracted wires, changed nets estimated on placement). In all 91
+cells were added, 8 resized and 10 removed, and the incremental global
+route routed 145 nets with no overflow. The stage took 872 s.
 
 Not run
 =======
