@@ -34,6 +34,13 @@ record:
   nets on macro pins; should it stop, the stage routes every signal net
   (``ECO_ROUTE``; run r32). This changes no repair, only the time and the
   wires of that route.
+- The last ECO round expands each input port path that misses setup:
+  the register's next value is built once for each value of the port's
+  buffered net and selected with it beside the register, and the new cone
+  is simulated against the former one (``flow/port_eco.tcl``). It also
+  repairs setup when setup misses, and estimates the nets that it changes
+  on placement, since on the first round's incremental guides its repairs
+  stopped on RSZ-0074 (run r33).
 
 =================================== ============= ============= ============= ============= =============
 figure                              release 1.0   run r24       run r28       run r30       run r32
