@@ -60,6 +60,10 @@ ECO detailed routing       3,652    27.5     0 router violations, 1,072,396 um, 
 ECO fill, extraction       454      5.0      on this extraction: setup -8.6 ps (TNS -9.2 ps), hold -2.0 and +1.5 ps
 last ECO round, try 1      505      7.6      stopped in its slew repair on RSZ-0074
 last ECO round, try 6      872      9.2      2 port paths expanded; 91 cells added, 8 resized, 10 removed; setup +5.3 ps, hold +2.2 and +2.4 ps
+last round's route         1,964    29.8     incremental (158,909 wires kept); 0 router violations, 1,073,518 um, 1,830,399 vias
+fill                       350      5.0
+final stage                745      7.2      on its extraction: setup +3.5 ps, hold +2.3 and +2.5 ps
+GDS                        about 300
 ========================== ======== ======== ==========================================
 
 The ``hclk`` chain holds 8 flops more than release 1.0's (180), the
@@ -191,6 +195,14 @@ cells. After the repairs: setup +5.3 ps, hold +2.2 and +2.4 ps at SS and
 FF (extracted wires, changed nets estimated on placement). In all 91
 cells were added, 8 resized and 10 removed, and the incremental global
 route routed 145 nets with no overflow. The stage took 872 s.
+
+The final database
+==================
+
+``r33_cpe_final.png`` is the final database drawn by
+``scripts/layout_png.py`` (cells, not wires; flops yellow, SLVT red,
+clock buffers cyan): 127,597 cells, 24,299 flops, 5,497 SLVT cells, 7,978
+taps and 8 macros.
 
 Not run
 =======
