@@ -200,9 +200,10 @@ The final database
 ==================
 
 ``r33_cpe_final.png`` is the final database drawn by
-``scripts/layout_png.py`` (cells, not wires; flops yellow, SLVT red,
-clock buffers cyan): 127,597 cells, 24,299 flops, 5,497 SLVT cells, 7,978
-taps and 8 macros.
+``scripts/layout_png.py`` (cells, not wires; flops orange, other cells
+blue, SLVT cells red, clock buffers cyan); its log counts 24,299 flops,
+127,597 other cells, 5,497 SLVT cells, 1,305 clock cells, 7,978 taps and
+8 macros.
 
 Not run
 =======
