@@ -1,4 +1,4 @@
-# Shannon expansion of input port paths that miss setup
+# Shannon expansion of input port paths short of setup
 #
 # In run r33 the port path from s_luma_tvalid to the luma skid buffer's
 # ready register missed setup by 8.6 ps at SS on the extraction of the
@@ -10,9 +10,10 @@
 # beat's push, so that the port's ready comes from a register.
 #
 # For each endpoint whose worst setup path starts at an input port and
-# misses, this step builds the register's next value twice, once for each
-# value of the port's buffered net S, and selects between the two with S
-# next to the register:
+# falls under ECO_SETUP_MARGIN (since run r33, which
+# expanded only the endpoints that missed), this step builds the
+# register's next value twice, once for each value of the port's buffered
+# net S, and selects between the two with S next to the register:
 #
 #     D = S ? F(S = 1) : F(S = 0)
 #
@@ -434,7 +435,11 @@ proc port_eco_expand { d_iterm port_name } {
     [llength $leaf_names] inputs"
 }
 
-# Endpoints whose worst setup path starts at an input port and misses
+# Endpoints whose worst setup path starts at an input port and falls under
+# the ECO's setup margin. Run r33 expanded only the two that missed, and the
+# others of the same port then lost slack: the port's buffered net drove
+# the new selector at in_ctu[7], 170 um away, and in_ctu[6] read -2.7 ps
+# at SS in signoff, where the final stage had read +3.5 ps.
 proc port_eco_run { } {
   set ::port_eco_count 0
   set ::port_eco_new_insts {}
@@ -447,7 +452,7 @@ proc port_eco_run { } {
   set block [ord::get_db_block]
   set ends {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-      -slack_max 0] {
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
     set start [get_property $path_end startpoint]
     set port [get_ports -quiet [get_full_name $start]]
     if { ![llength $port] || [get_property $port direction] != "input" } {
@@ -459,12 +464,12 @@ proc port_eco_run { } {
     }
     lappend ends [list $end [get_full_name $port] [get_property $path_end slack]]
   }
-  if { [llength $ends] > 4 } {
-    stage_fail "port ECO: [llength $ends] port paths miss setup; the step expands four at most"
+  if { [llength $ends] > 8 } {
+    stage_fail "port ECO: [llength $ends] port paths under the margin; the step expands eight at most"
   }
   foreach entry $ends {
     lassign $entry end port slack
-    puts [format "port ECO: %s to %s misses setup by %.1f ps" $port [[$end getInst] getName] [expr {-$slack}]]
+    puts [format "port ECO: %s to %s, setup slack %.1f ps" $port [[$end getInst] getName] $slack]
     port_eco_expand $end $port
   }
   puts "port ECO: [llength $ends] endpoints expanded"
