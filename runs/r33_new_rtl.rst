@@ -205,6 +205,99 @@ blue, SLVT cells red, clock buffers cyan); its log counts 24,299 flops,
 127,597 other cells, 5,497 SLVT cells, 1,305 clock cells, 7,978 taps and
 8 macros.
 
+Sign-off and own checks
+=======================
+
+Once the GDS stood (01:58 UTC), the run's checkout was moved to commit
+``20e2227`` (its ``flow/`` then equals the copied files but for comments;
+``rtl/``, ``flow/config.mk``, ``flow/settings.mk`` and the layout stages'
+constraints equal ``b529293``'s), the build files were touched in their
+order so that make would not rebuild them, and ``make signoff
+SIGNOFF_RUN=r33 SIGNOFF_ARGS=--record`` ran from 02:01 UTC: the block's
+``signoff`` run at 12 jobs beside the views, the pair's layout and the own
+checks, then the pair's run.
+
+Own checks on the final database:
+
+======================== ======= ====================================================================
+check                    result  figures
+======================== ======= ====================================================================
+``clock-report``         FAIL    skew at SS 85.1 ps against 80 (TT 56.6, FF 49.1); insertion 348.9 ps at SS against 350; handoff spread 9.5, 8.4, 8.6 ps
+``clock-coverage-final`` pass    all 24,307 register clock pins clocked in func and shift (clk 24,119, hclk 188)
+``pin-offsets``          pass    all 66 pairs on M5 at equal x
+``utilization``          pass    54.98% (cells, taps and macros over the core), within 54 +- 1
+``scan-sim``             pass    all 16 chains shift with their length and parity (15 ``clk`` of 1,607 to 1,608, ``hclk`` 188)
+``reset-sim``, netlist   pass    all 11 control outputs known for 200 cycles after reset, on the RTL and on the routed netlist
+``liberty-check``        pass    the views match the block within 5.0 ps on 730 ports at SS and FF (largest difference 0.0 ps)
+``handoff-sdc-check``    pass    func: 2,634 figures of 735 ports within 0.05 ps
+======================== ======= ====================================================================
+
+The skew is the gated tree's: the registers' clock arrivals at SS (a
+probe on the final database and SPEF) run from 263.7 ps
+(``u_front.u_region_store.rr_dy[261]``) to 348.9 ps
+(``u_datapath.g_two_lanes.kept_coefficient[170]``), with the median at
+303.3 ps; 736 registers arrive before 270 ps and 657 after 340 ps, and
+the eight latest leaves are all ``clknet_leaf_*_clk_gated`` (338.4 to
+348.9 ps) while the earliest are ``clk_root`` leaves (263.7 to 271.4 ps).
+Release 1.0's tree spread 64.4 ps at SS (run r14). The ECO does not touch
+the tree's buffers, so this comes from the tree stage; it was not mended.
+
+The block's ``signoff`` run, as it stood at 03:37 UTC, 96 minutes in,
+with ``macros``, ``routing``, ``ir``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and
+``record`` not yet ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 104 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 133 s
+    PASS  bench        16 of 16 items passed, 155 s
+    PASS  equiv        6 of 6 items passed, 306 s
+    PASS  mutants      2 of 2 items passed, 317 s
+    PASS  gatesim      24 of 24 items passed, 830 s
+    PASS  drc          3 of 3 items passed, 1670 s
+    PASS  lvs          7 of 7 items passed, 2080 s
+    PASS  placement    4 of 4 items passed, 2104 s
+    FAIL  rtl          4 of 6 items passed, 2123 s
+    PASS  power        4 of 4 items passed, 2745 s
+    PASS  crossings    7 of 7 items passed, 2824 s
+    PASS  grid         7 of 7 items passed, 3841 s
+    PASS  parasitics   3 of 3 items passed, 4211 s
+    PASS  electrical   13 of 13 items passed, 4211 s
+    FAIL  slack        35 of 36 items passed, 4219 s
+    PASS  corners      11 of 11 items passed, 4219 s
+
+``slack`` misses on one endpoint by 2.7 ps, a port path of
+``s_luma_tvalid`` that the last ECO round had not expanded, since it met
+setup then; the two expansions had put two more loads on the port's
+buffered net, one of them 170 um away beside ``in_ctu[7]``, and the
+round's setup repair had taken it from -7.9 to +5.3 ps on its estimate,
+which the final stage's extraction read as +3.5 ps. Commit ``50bf5df``
+makes the round expand every such port path under the ECO's setup margin
+(10 ps); it has not run on a layout.
+
+``rtl`` compares the final netlist with the RTL register by register and
+fails on 4,352 registers' next states and 18 macro inputs (the write
+address and enable of ``u_front.u_hist0.macro`` and write data bits 30
+to 39 of ``u_front.u_ctx1.macro``); 1,174 of the RTL's registers have no
+partner, most of them in the datapath (``reference_s0`` and the
+lanes' ``base_s2``, ``level``, ``offset_s2``, ``offset_s3``, ``sum_s3``),
+and 183 of the netlist's. ``signoff run --only rtl`` with ``files.odb``
+pointed at ``2_1_floorplan.odb`` (the synthesized netlist before scan)
+fails with the same counts, so the layout and the ECO did not bring it.
+The same check on the former RTL (commit ``95fa33f``), synthesized on
+this machine the day before and taken to ``2_1_floorplan.odb``, fails too
+(5,130 registers, 18 macro inputs, 1,170 RTL registers without a
+partner), where run r30's ``signoff`` run passed ``rtl`` on that RTL's
+layout. ``equiv`` (final against synthesized netlist) passes, and so
+does ``gatesim``, the 24 bench items on the routed netlist. Why the
+registers find no partner was not found: the signoff version of run r30
+was not recorded, and no netlist of r30 is left to run the check on.
+
 Not run
 =======
 

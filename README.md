@@ -40,9 +40,24 @@ for the next row and `hresetn` no longer acts as a write (bench tests
 leave `test_mode` free, because with it held the clock gate passed no
 clock and the gated half of the `clk` registers went untimed in that mode;
 `make clock-coverage` fails on any register without a clock. This RTL has
-no signed-off layout yet: run r33 (`runs/r33_new_rtl.rst`) took commit
-`b529293` through the ECO's detailed route and stopped in the last ECO
-round. The figures below are release 1.0's, of the former RTL.
+no signed-off layout yet. Run r33 (`runs/r33_new_rtl.rst`) built
+commit `b529293` from a clean clone to the GDS: its last ECO round, with
+the flow of commit `1a8ad89`, expanded the two input port paths that
+missed setup (`flow/port_eco.tcl`) and estimated its changes on
+placement. The final stage read setup +3.5 ps and hold +2.3 and +2.5 ps
+at SS and FF, and the core is 54.98% full. The block's `signoff` run on it (checkout
+at commit `20e2227`, `--record`) fails two checks: `slack` (setup -2.7 ps
+at SS on one endpoint, `s_luma_tvalid` to the downsampler's `in_ctu[6]`,
+a port path that the round had not expanded) and `rtl` (4,352 of 24,882
+registers' next states differ from the RTL, and 18 macro inputs), while
+`equiv`, `gatesim` (24 items), DRC, LVS and the 15 other checks that had
+ended 96 minutes in pass. `rtl` fails the
+same way on r33's synthesized netlist and on the former RTL's netlist
+synthesized on this machine (5,130 registers), though run r30's `signoff`
+passed it on the former RTL; its cause is not found. The own clock check
+fails on skew at SS (85.1 ps against 80: the gated tree's leaves arrive
+up to 348.9 ps, the free tree's from 263.7 ps). The figures below are
+release 1.0's, of the former RTL.
 
 Release 1.0.1 is in preparation (`doc/release.rst`). A clean build of
 release 1.0 on another machine stopped in the ECO's incremental global
@@ -141,24 +156,21 @@ benches (CI).
 
 ## What is open
 
-- **The current RTL's layout and sign-off.** H.266's fC, the counted
-  `ROW_NEXT` writes and the shift constraints with `test_mode` free need
-  a new layout and both `signoff` runs. Run r33 (`runs/r33_new_rtl.rst`)
-  built commit `b529293` from a clean checkout through the ECO's detailed
-  route (0 router violations) in 5.2 h and stopped in the last ECO round:
-  its slew repair met a net whose global route reaches one of its two pins
-  (RSZ-0074), so there is no final database, GDS or `signoff` run of the
-  new RTL. The extraction of the ECO's route reads setup -8.6 ps at SS and
-  hold -2.0 and +1.5 ps at SS and FF. The setup miss is the port path from
-  `s_luma_tvalid` to the luma ingress ready register, which sits on a
-  clock leaf 52 ps earlier than the budget's mean arrival; the path's logic
-  is the former RTL's, and the ECO's setup repair gave up on it (RSZ-0062,
-  -3.1 ps on its own estimate). The broken guide in the last round, and a
-  scripted ECO or a row-end flag registered a beat early for that path,
-  are the next steps. Before the layout, `signoff` passed the crossings
-  check (7 of 7, with the core's taken count as a qualified crossing) on
-  r33's global placement, and equivalence, structure and size on its
-  netlist.
+- **The current RTL's layout and sign-off.** Run r33
+  (`runs/r33_new_rtl.rst`) reached the GDS and the block's `signoff`
+  run, which fails `slack` and `rtl`; the own clock check fails on skew,
+  and the other own checks pass. Setup: commit `50bf5df` makes the last ECO round expand
+  every input port path under the ECO's 10 ps setup margin, up to eight,
+  instead of only the misses; it has not run on a layout. `rtl`: the
+  check also fails on the former RTL's netlist synthesized here, so the
+  next step is to find which registers it cannot pair (1,174 of the RTL's
+  have no partner, mostly in the datapath) and why run r30's
+  netlist paired them. Skew: the gated tree's leaves arrive about 80 ps
+  after the free tree's at SS; the tree needs balancing before the next
+  layout. The last ECO round met broken global routes on the first
+  round's incremental guides (RSZ-0074 on net after net) and now
+  estimates on placement; the round had run on run r30's route without
+  them, and the cause was not found.
 - **Release 1.0.1's release run** has not been made: one `make signoff`
   with `--record` and `--release` at both levels from a clean checkout of
   commit `de4c815`. The first attempt, run r20, failed the clock check and
