@@ -50,7 +50,7 @@ at commit `20e2227`, `--record`) fails two checks: `slack` (setup -2.7 ps
 at SS on one endpoint, `s_luma_tvalid` to the downsampler's `in_ctu[6]`,
 a port path that the round had not expanded) and `rtl` (4,352 of 24,882
 registers' next states differ from the RTL, and 18 macro inputs), while
-`equiv`, `gatesim` (24 items), DRC, LVS and the 15 other checks that had
+`equiv`, `gatesim` (24 items), DRC, LVS and the 14 other checks that had
 ended 96 minutes in pass. `rtl` fails the
 same way on r33's synthesized netlist and on the former RTL's netlist
 synthesized on this machine (5,130 registers), though run r30's `signoff`
