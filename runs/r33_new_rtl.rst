@@ -278,7 +278,11 @@ buffered net, one of them 170 um away beside ``in_ctu[7]``, and the
 round's setup repair had taken it from -7.9 to +5.3 ps on its estimate,
 which the final stage's extraction read as +3.5 ps. Commit ``50bf5df``
 makes the round expand every such port path under the ECO's setup margin
-(10 ps); it has not run on a layout.
+(10 ps). Run again on this run's ``6_4_eco_fill.odb`` in a build folder
+of its own (run r33b below), it expanded the same two endpoints and no
+more: ``in_ctu[6]`` had more than 10 ps before the expansions and fell
+only after them. Commit ``8a96c5a`` therefore makes the round's setup
+repair run whenever setup falls under that margin, and repair to it.
 
 ``rtl`` compares the final netlist with the RTL register by register and
 fails on 4,352 registers' next states and 18 macro inputs (the write
