@@ -159,9 +159,13 @@ benches (CI).
 - **The current RTL's layout and sign-off.** Run r33
   (`runs/r33_new_rtl.rst`) reached the GDS and the block's `signoff`
   run, which fails `slack` and `rtl`; the own clock check fails on skew,
-  and the other own checks pass. Setup: commit `50bf5df` makes the last ECO round expand
-  every input port path under the ECO's 10 ps setup margin, up to eight,
-  instead of only the misses; it has not run on a layout. `rtl`: the
+  and the other own checks pass. Setup: commit `50bf5df` makes the last
+  ECO round expand every input port path under the ECO's 10 ps setup
+  margin, up to eight; on r33's database that caught the same two
+  endpoints, since `in_ctu[6]` lost its slack only after the expansions,
+  so commit `8a96c5a` makes the round's setup repair run, and repair to
+  10 ps, whenever setup falls under that margin (run r33b in r33's
+  record). `rtl`: the
   check also fails on the former RTL's netlist synthesized here, so the
   next step is to find which registers it cannot pair (1,174 of the RTL's
   have no partner, mostly in the datapath) and why run r30's
