@@ -242,10 +242,8 @@ the eight latest leaves are all ``clknet_leaf_*_clk_gated`` (338.4 to
 Release 1.0's tree spread 64.4 ps at SS (run r14). The ECO does not touch
 the tree's buffers, so this comes from the tree stage; it was not mended.
 
-The block's ``signoff`` run, as it stood at 03:37 UTC, 96 minutes in,
-with ``macros``, ``routing``, ``ir``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and
-``record`` not yet ended::
+The block's ``signoff`` run ended at 04:18 UTC, about 8,210 s in (``routing``
+last, its tiles checked one at a time from 03:03 UTC)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -270,6 +268,23 @@ with ``macros``, ``routing``, ``ir``, ``clocks``, ``sdc``,
     PASS  electrical   13 of 13 items passed, 4211 s
     FAIL  slack        35 of 36 items passed, 4219 s
     PASS  corners      11 of 11 items passed, 4219 s
+    PASS  exceptions   3 of 3 items passed, 6996 s
+    PASS  constrained  19 of 19 items passed, 6997 s
+    PASS  clocks       16 of 16 items passed, 6997 s
+    PASS  sdc          21 of 21 items passed, 6998 s
+    PASS  ir           2 of 2 items passed, 7330 s
+    PASS  macros       19 of 19 items passed, 7538 s
+    PASS  routing      6 of 6 items passed, 8208 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cpe (not signed off): 26 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures include hold +1.1 ps, power 128.11 mW and 23,437 um2 of
+cell area. It wrote
+``runs/signoff.csv`` in the run's checkout; that file is not committed,
+so the record stays release 1.0's (run r14) for its release runs.
 
 ``slack`` misses on one endpoint by 2.7 ps, a port path of
 ``s_luma_tvalid`` that the last ECO round had not expanded, since it met

@@ -46,12 +46,13 @@ the flow of commit `1a8ad89`, expanded the two input port paths that
 missed setup (`flow/port_eco.tcl`) and estimated its changes on
 placement. The final stage read setup +3.5 ps and hold +2.3 and +2.5 ps
 at SS and FF, and the core is 54.98% full. The block's `signoff` run on it (checkout
-at commit `20e2227`, `--record`) fails two checks: `slack` (setup -2.7 ps
+at commit `20e2227`, `--record`) ends **SIGNOFF FAIL** with 26 checks
+passed and two failed: `slack` (setup -2.7 ps
 at SS on one endpoint, `s_luma_tvalid` to the downsampler's `in_ctu[6]`,
 a port path that the round had not expanded) and `rtl` (4,352 of 24,882
-registers' next states differ from the RTL, and 18 macro inputs), while
-`equiv`, `gatesim` (24 items), DRC, LVS and the 14 other checks that had
-ended 96 minutes in pass. `rtl` fails the
+registers' next states differ from the RTL, and 18 macro inputs); hold
+is +1.1 ps, and `equiv`, `gatesim` (24 items), DRC, LVS, routing and the
+electrical checks are among those that pass. `rtl` fails the
 same way on r33's synthesized netlist and on the former RTL's netlist
 synthesized on this machine (5,130 registers), though run r30's `signoff`
 passed it on the former RTL; its cause is not found. The own clock check
