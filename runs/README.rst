@@ -40,7 +40,7 @@ r29  release run of de4c815, stopped global rt. +20.3   0       -0.1    0       
 r30  release 1.1's flow, clean build final      +22.0   0       +2.1    0        0       23,556
 r31  release run of de4c815, stopped placement
 r32  last ECO round, wires kept      final      +21.6   0       +2.0    0        0       23,556
-r33  RTL with fC, counted ROW_NEXT   ECO route  -8.6    -0.009  -2.0    0        0
+r33  RTL with fC, counted ROW_NEXT   signoff    -2.7    -0.003  +1.1    0        0       23,437
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -105,5 +105,8 @@ wires of unchanged nets, then the final stage, GDS, own checks and
 the cells and taps.
 
 r33 builds commit ``b529293``, the RTL with H.266's fC and the counted
-``ROW_NEXT`` writes, from a clean checkout; it stopped in the last ECO
-round, and its row gives the extraction of the ECO's route.
+``ROW_NEXT`` writes, from a clean checkout. It stopped in the last ECO
+round; the next session took that round up with the port path expansion
+and placement estimates of commit ``1a8ad89`` and went on to the GDS and
+both ``signoff`` runs. Its row gives the block's ``signoff`` run, which
+fails ``slack`` and ``rtl``; the area is ``signoff``'s cell area.
