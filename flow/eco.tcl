@@ -439,15 +439,12 @@ if { !$eco_hold_only } {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
   set_dont_use $::env(HOLD_CELLS)
 } else {
-  # The last round repairs slew and capacitance, setup if it falls under
-  # the ECO's margin, then hold to its own margin. Repaired to 0 ps, run
-  # r33's in_ctu[6] read +5.3 ps here, +3.5 ps in the final stage and
-  # -2.7 ps in signoff.
+  # The last round repairs slew and capacitance, setup if it still misses,
+  # then hold to its own margin
   with_routes_mended { repair_design_small_buffers 0 -slew_margin $::env(ECO_SLEW_MARGIN) \
     -max_wire_length $eco_max_wire_length }
-  if { [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN) } {
-    with_routes_mended { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
-      -skip_buffer_removal }
+  if { [sta::worst_slack -max] < 0 } {
+    with_routes_mended { repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal }
   }
   unset_dont_use $::env(HOLD_CELLS)
   size_hold_cells [hold_cells] $::env(HOLD_FIX_MARGIN) $::env(ECO_SETUP_MARGIN) 0
