@@ -38,8 +38,7 @@ record:
   the register's next value is built once for each value of the port's
   buffered net and selected with it beside the register, and the new cone
   is simulated against the former one (``flow/port_eco.tcl``). It also
-  repairs setup to the ECO's margin when setup falls under it, and
-  estimates the nets that it changes
+  repairs setup when setup misses, and estimates the nets that it changes
   on placement, since on the first round's incremental guides its repairs
   stopped on RSZ-0074 (run r33).
 

@@ -296,8 +296,19 @@ makes the round expand every such port path under the ECO's setup margin
 (10 ps). Run again on this run's ``6_4_eco_fill.odb`` in a build folder
 of its own (run r33b below), it expanded the same two endpoints and no
 more: ``in_ctu[6]`` had more than 10 ps before the expansions and fell
-only after them. Commit ``8a96c5a`` therefore makes the round's setup
-repair run whenever setup falls under that margin, and repair to it.
+only after them.
+
+Run r33b took this run's ``6_4_eco_fill.odb`` and SPEF through the last
+round again in a build folder of its own, with commit ``8a96c5a``, which
+made the round's setup repair run whenever setup fell under the ECO's
+10 ps margin and repair to it. The repair found 3 endpoints and ended at
++4.2 ps on its estimate (this run's repair to 0 ps: 2 endpoints, +5.3 ps),
+hold as here. Its incremental route, at 8 threads and ``nice 5`` beside
+the pair's ``signoff`` run and CI, was killed by the kernel for memory
+after 2,389 s (27.3 GB resident), in iteration 1 with 696 violations at
+40%; the stage's fallback full route was stopped by hand, since it could
+not end within the session. Commit ``8a96c5a`` was reverted by
+commit ``d2432a1``.
 
 ``rtl`` compares the final netlist with the RTL register by register and
 fails on 4,352 registers' next states and 18 macro inputs (the write

@@ -163,10 +163,12 @@ benches (CI).
   and the other own checks pass. Setup: commit `50bf5df` makes the last
   ECO round expand every input port path under the ECO's 10 ps setup
   margin, up to eight; on r33's database that caught the same two
-  endpoints, since `in_ctu[6]` lost its slack only after the expansions,
-  so commit `8a96c5a` makes the round's setup repair run, and repair to
-  10 ps, whenever setup falls under that margin (run r33b in r33's
-  record). `rtl`: the
+  endpoints, since `in_ctu[6]` lost its slack only after the expansions.
+  A setup repair to 10 ps in that round (run r33b in r33's record) ended
+  at +4.2 ps on its estimate against +5.3 ps with the repair to 0 ps, and
+  was reverted; its route was killed for memory. The `in_ctu[6]` miss has
+  no fix yet: expanding it as well, or placing the selectors so that the
+  port's net does not reach 170 um south, are the next tries. `rtl`: the
   check also fails on the former RTL's netlist synthesized here, so the
   next step is to find which registers it cannot pair (1,174 of the RTL's
   have no partner, mostly in the datapath) and why run r30's
