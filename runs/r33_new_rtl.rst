@@ -286,6 +286,14 @@ cell area. It wrote
 ``runs/signoff.csv`` in the run's checkout; that file is not committed,
 so the record stays release 1.0's (run r14) for its release runs.
 
+The pair's ``signoff`` run (``--record``, 14 jobs, from 04:19 UTC) ended
+at 05:19 UTC::
+
+    SIGNOFF FAIL cpe_pair (not signed off): 27 passed; failed: levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+``levels`` fails only because the block's report says FAIL; the pair's
+slack, DRC, LVS, routing, IR and the rest pass.
+
 ``slack`` misses on one endpoint by 2.7 ps, a port path of
 ``s_luma_tvalid`` that the last ECO round had not expanded, since it met
 setup then; the two expansions had put two more loads on the port's

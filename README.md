@@ -52,7 +52,9 @@ at SS on one endpoint, `s_luma_tvalid` to the downsampler's `in_ctu[6]`,
 a port path that the round had not expanded) and `rtl` (4,352 of 24,882
 registers' next states differ from the RTL, and 18 macro inputs); hold
 is +1.1 ps, and `equiv`, `gatesim` (24 items), DRC, LVS, routing and the
-electrical checks are among those that pass. `rtl` fails the
+electrical checks are among those that pass. The pair's run ends
+**SIGNOFF FAIL** with 27 passed and only `levels` failed, on the block's
+FAIL. `rtl` fails the
 same way on r33's synthesized netlist and on the former RTL's netlist
 synthesized on this machine (5,130 registers), though run r30's `signoff`
 passed it on the former RTL; its cause is not found. The own clock check
