@@ -332,7 +332,7 @@ The two resets are independent, and either may be asserted alone.
    * - ``rst_n``, active low, asynchronous
      - 4 ``clk`` cycles, with ``clk`` running
      - From the third ``clk`` edge with ``rst_n`` low, every ready and valid output is low. The core loses its passes, regions, FIFOs, LINE window and row position. The AHB slave and its registers keep running.
-     - The core clears its histogram tags and loads the registers. Its ready outputs rise 132 ``clk`` cycles after the first ``clk`` edge with ``rst_n`` high, or later if ``hresetn`` is low then. Restart from the first region of a row.
+     - The core clears its histogram tags and loads the registers. The ready outputs rise 130 ``clk`` cycles after the first ``clk`` edge at which ``rst_n`` is high, or later if ``hresetn`` is low then. Restart from the first region of a row.
    * - ``hresetn``, active low, released on ``hclk``
      - 2 ``hclk`` cycles
      - The AHB slave's registers take their reset values at the first ``hclk`` edge. A transfer whose data phase is cut is lost. ``hresetn`` cancels a ``ROW_NEXT`` write that no row has taken and sets nothing pending. ``STATUS[0]`` reads 0 after it and the next row waits for a write made after the reset, except the first row after a core reset, which keeps ``STATUS[0]`` at 1 until it starts and needs no write. The core keeps running with its own copy, and loads the reset values with the first snapshot after release, within 20 ns.

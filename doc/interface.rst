@@ -263,12 +263,11 @@ later. Release takes the same two stages. A beat that completed before the
 fourth edge is discarded with the rest of the core's state: passes,
 regions, FIFOs, the LINE window and the row position. After reset the core
 clears the histogram tags (128 cycles) and loads a configuration snapshot
-before it raises any ready. The ready outputs rise 132 ``clk`` cycles
+before it raises any ready. The ready outputs rise 130 ``clk`` cycles
 after the first ``clk`` edge at which ``rst_n`` is high, or later if
-``hresetn`` is low then, because the core first loads a snapshot. The
-outside restarts from the first region of a row. The AHB slave keeps
-running and its registers keep their values, which reach the core with the
-next snapshot. ``rst_n`` must stay low for at least 4 ``clk`` cycles.
+``hresetn`` is low then. The outside restarts from the first region of a
+row. The AHB slave keeps running and its registers keep their values,
+which reach the core with the next snapshot. ``rst_n`` must stay low for at least 4 ``clk`` cycles.
 
 ``hresetn`` alone
 -----------------
