@@ -329,6 +329,26 @@ foreach corner $stage_corners {
   read_spef -corner $corner $build/$eco_from.spef
 }
 
+# The expansions load the nets that they select by, and other endpoints of
+# the same port can then fall under the margin: in run r33 in_ctu[6] lost
+# 13 ps to the selector of in_ctu[7] and missed by 2.7 ps in sign-off. The
+# step runs again on this estimate, twice at most, and each pass that
+# expands estimates again.
+if { $eco_hold_only && $port_eco_endpoints > 0 } {
+  for { set pass 2 } { $pass <= 3 } { incr pass } {
+    puts "port ECO, pass $pass, on the estimate"
+    set expanded [port_eco_run]
+    if { $expanded == 0 } {
+      break
+    }
+    incr port_eco_endpoints $expanded
+    estimate_parasitics -placement
+    foreach corner $stage_corners {
+      read_spef -corner $corner $build/$eco_from.spef
+    }
+  }
+}
+
 puts "before the ECO, on extracted wires"
 report_corner_slacks $stage_corners
 report_check_types -max_slew -max_capacitance -violators

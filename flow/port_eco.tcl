@@ -10,24 +10,29 @@
 # beat's push, so that the port's ready comes from a register.
 #
 # For each endpoint whose worst setup path starts at an input port and
-# falls under ECO_SETUP_MARGIN (since run r33, which
-# expanded only the endpoints that missed), this step builds the
-# register's next value twice, once for each value of the port's buffered
-# net S, and selects between the two with S next to the register:
+# falls under ECO_SETUP_MARGIN, this step builds the register's next value
+# twice, once for each value of a net S on the port's path, and selects
+# between the two with S next to the register:
 #
 #     D = S ? F(S = 1) : F(S = 0)
 #
-# The two copies take the cells of the cone between S and D at their
-# places, with S fixed: a cell whose output the fixed inputs settle
-# becomes that constant (its Liberty function is evaluated on every value
-# of its other inputs), and a cell that still depends on others keeps its
-# master, with each fixed input on a tie cell of its own. The former cone
-# cells that then drive nothing are removed. The port's path is then its
-# input buffer, an inverter and an AO22 cell; the copies start from
-# registers. The change keeps the function: the step simulates the new
-# cone against the old one on 1,024 random values of its inputs and both
-# values of S, and stops on a difference. PORT_ECO_PLANT = swap swaps the
-# selector's data inputs, to see that simulation fail.
+# S is a net that every path from the port's buffered net to D passes
+# through, the one whose driver stands nearest the register (below). The
+# two copies take the cells of the cone between S and D at their places,
+# with S fixed: a cell whose output the fixed inputs settle becomes that
+# constant (its Liberty function is evaluated on every value of its other
+# inputs), and a cell that still depends on others keeps its master, with
+# each fixed input on a tie cell of its own. The former cone cells that
+# then drive nothing are removed. The port's path then ends at S, an
+# inverter and an AO22 cell; the copies read the cone's other inputs. The
+# change keeps the function: the step simulates the new cone against the
+# old one on 1,024 random values of its inputs and both values of S, and
+# stops on a difference. PORT_ECO_PLANT = swap swaps the selector's data
+# inputs, to see that simulation fail.
+#
+# The last round runs the step on the extraction of the first round's
+# route, and again on the estimate after it (flow/eco.tcl), for endpoints
+# of the port that the first expansions moved under the margin.
 
 proc port_eco_function { master pin } {
   set lib_pins [get_lib_pins -quiet */$master/$pin]
@@ -308,6 +313,78 @@ proc port_eco_copy { cone s_net value tag } {
   return [dict get $copies $d_name]
 }
 
+# The net S that the expansion selects by
+#
+# Every path from the port's buffered net P to D passes through S, so that
+# the port reaches D only through S and the selector. Of the nets that
+# qualify (P itself and cone cells' outputs other than D), S is the one
+# whose driver stands nearest the register, and of equals the one nearest
+# D. In run r33 S was always P: the selector at u_front.u_downsampler's
+# in_ctu[7] hung a 170 um branch on P, beside the port, and the port's
+# other paths through P lost up to 13 ps. Its nearest qualifying net there
+# is the row-end chain's push net at the downsampler, after the wire
+# buffers. Any S keeps the function, since the copies read every other
+# input as before; S only decides which path the selector shortens.
+proc port_eco_dominates { p_net s_net d_net cone } {
+  if { $s_net == $p_net } {
+    return 1
+  }
+  set in_cone [dict create]
+  foreach inst $cone {
+    dict set in_cone [$inst getName] 1
+  }
+  set seen [dict create [$p_net getName] 1]
+  set queue [list $p_net]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { $net == $d_net } {
+      return 0
+    }
+    if { $net == $s_net } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![dict exists $in_cone [$inst getName]] } {
+        continue
+      }
+      set out [[port_eco_output $inst] getNet]
+      if { ![dict exists $seen [$out getName]] } {
+        dict set seen [$out getName] 1
+        lappend queue $out
+      }
+    }
+  }
+  return 1
+}
+
+proc port_eco_select_net { p_net buffer d_net register } {
+  set cone [port_eco_cone $p_net $d_net]
+  lassign [$register getLocation] rx ry
+  lassign [$buffer getLocation] bx by
+  set best $p_net
+  set best_distance [expr {abs($bx - $rx) + abs($by - $ry)}]
+  foreach inst $cone {
+    set net [[port_eco_output $inst] getNet]
+    if { $net == $d_net || ![port_eco_dominates $p_net $net $d_net $cone] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+    # The cone is ordered from P to D, so that an equal distance later on
+    # wins
+    if { $distance <= $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "port ECO: [$register getName]/D selects by [$best getName], whose driver stands %.1f um from the register" \
+    [expr {double($best_distance) / $dbu}]]
+  return $best
+}
+
 # Expand one endpoint; returns the number of cells added less those removed
 proc port_eco_expand { d_iterm port_name } {
   set block [ord::get_db_block]
@@ -317,15 +394,15 @@ proc port_eco_expand { d_iterm port_name } {
     stage_fail "port ECO: $port_name drives [llength $loads] pins, not one input buffer"
   }
   set buffer [[lindex $loads 0] getInst]
-  set s_net [[port_eco_output $buffer] getNet]
+  set port_s_net [[port_eco_output $buffer] getNet]
   set d_net [$d_iterm getNet]
   set register [$d_iterm getInst]
+  set s_net [port_eco_select_net $port_s_net $buffer $d_net $register]
   set cone [port_eco_cone $s_net $d_net]
   if { ![llength $cone] || [[port_eco_output [lindex $cone end]] getNet] != $d_net } {
     stage_fail "port ECO: no cone from [$s_net getName] to [$register getName]/D"
   }
-  puts "port ECO: [$register getName]/D, [llength $cone] cells between $port_name's buffered net\
-    [$s_net getName] and D"
+  puts "port ECO: [$register getName]/D, [llength $cone] cells between [$s_net getName] and D"
   set record [port_eco_record $cone]
   set leaf_names [dict create]
   set made [dict create]
@@ -436,15 +513,15 @@ proc port_eco_expand { d_iterm port_name } {
 }
 
 # Endpoints whose worst setup path starts at an input port and falls under
-# the ECO's setup margin. Run r33 expanded only the two that missed, and the
-# others of the same port then lost slack: the port's buffered net drove
-# the new selector at in_ctu[7], 170 um away, and in_ctu[6] read -2.7 ps
-# at SS in signoff, where the final stage had read +3.5 ps.
+# the ECO's setup margin; returns how many were expanded. Names and lists
+# carry over from one call to the next.
 proc port_eco_run { } {
-  set ::port_eco_count 0
-  set ::port_eco_new_insts {}
-  set ::port_eco_new_nets {}
-  set ::port_eco_changed_nets {}
+  if { ![info exists ::port_eco_count] } {
+    set ::port_eco_count 0
+    set ::port_eco_new_insts {}
+    set ::port_eco_new_nets {}
+    set ::port_eco_changed_nets {}
+  }
   set ::port_eco_tie_high TIEHIx1_ASAP7_75t_L
   set ::port_eco_tie_low TIELOx1_ASAP7_75t_L
   set ::port_eco_inverter INVx2_ASAP7_75t_SL
@@ -460,6 +537,13 @@ proc port_eco_run { } {
     }
     set end [sta::sta_to_db_pin [get_property $path_end endpoint]]
     if { $end == "NULL" || [[$end getMTerm] getName] != "D" || ![is_register [$end getInst]] } {
+      continue
+    }
+    # An endpoint that an earlier pass expanded is not expanded again
+    set driver [port_eco_driver [$end getNet]]
+    if { $driver != "" && [string match port_eco_select_* [$driver getName]] } {
+      puts [format "port ECO: %s to %s, setup slack %.1f ps, expanded before" [get_full_name $port] \
+        [[$end getInst] getName] [get_property $path_end slack]]
       continue
     }
     lappend ends [list $end [get_full_name $port] [get_property $path_end slack]]
