@@ -47,7 +47,7 @@ $(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
 	mkdir -p $(BUILD_DIR)/logs
 	$(ORFS) clean_synth
 	$(TIMED) $(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
-	grep -q ICGx1_ASAP7_75t_R $(ORFS_RESULTS)/1_2_yosys.v || { echo "FAIL: the clock gate did not survive synthesis"; exit 1; }
+	grep -q ICGx1_ASAP7_75t_SL $(ORFS_RESULTS)/1_2_yosys.v || { echo "FAIL: the clock gate did not survive synthesis"; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # Layout stages, each a fresh OpenROAD session. A stage's own settings are

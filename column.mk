@@ -13,7 +13,7 @@ COLUMN_PLUSARGS ?=
 COLUMN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cpe.json'))['files']))")
 COLUMN_BENCH := tb/cpe_env_pkg.sv tb/cpe_env_clocks.sv tb/cpe_env_ahb.sv tb/cpe_column_copy.sv \
 	tb/cpe_column_wrap.sv tb/cpe_column_tb.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
-	tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+	tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_SL.sv
 COLUMN_SIM := $(COLUMN_DIR)/obj/Vcpe_column_tb
 COLUMN_DATA := $(COLUMN_DIR)/data
 

@@ -77,7 +77,7 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeregfile_128x64.sv",
-      "tb/models/ICGx1_ASAP7_75t_R.sv"
+      "tb/models/ICGx1_ASAP7_75t_SL.sv"
     ],
     "inc": [],
     "data": [

@@ -12,9 +12,9 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 
 # LVT is the base flavour and gives the flops and the tie cells. SLVT is
-# loaded for timing repair after placement. RVT is loaded only because the
-# clock-gate wrapper instantiates ICGx1_ASAP7_75t_R.
-export ASAP7_USE_VT = LVT SLVT RVT
+# loaded for timing repair after placement and for the clock gate, which the
+# wrapper instantiates as ICGx1_ASAP7_75t_SL.
+export ASAP7_USE_VT = LVT SLVT
 
 # SRAM macros
 MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeram_256x128 fakeregfile_128x64
@@ -31,10 +31,10 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # Cells the synthesis never picks. The platform's list comes first, then
-# the flops without a scan twin, the SLVT flavour (left to repair) and RVT.
+# the flops without a scan twin and the SLVT flavour (left to repair).
 # The platform overwrites DONT_USE_CELLS, so the Makefile passes this on
 # make's command line.
 NO_SCAN_TWIN = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(NO_SCAN_TWIN) *_ASAP7_75t_SL *_ASAP7_75t_R
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(NO_SCAN_TWIN) *_ASAP7_75t_SL
 
 export SKIP_REPORT_METRICS = 1

@@ -7,7 +7,7 @@ module cpe_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_SL u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_mode),

@@ -25,7 +25,7 @@ shift $(( $# > 0 ? 1 : 0 ))
 mkdir -p $work
 
 # Collect the models and the bench
-macros="fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 ICGx1_ASAP7_75t_R"
+macros="fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 ICGx1_ASAP7_75t_SL"
 models=""
 for macro in $macros; do
   models="$models tb/models/$macro.sv"

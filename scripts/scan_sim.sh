@@ -40,7 +40,7 @@ if [ ! -s $cells ]; then
     fail "Yosys could not read the Liberty (see $work/cells.log)"
   mv $cells.tmp $cells
 fi
-models="tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+models="tb/models/ICGx1_ASAP7_75t_SL.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
   tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv"
 
 # Check the netlist against the chain list and stub the cells without pins

@@ -56,7 +56,7 @@ module cpe (clk, rst_n, hclk, hresetn,
 
  TIEHIx1_ASAP7_75t_L tie_high (.H(high));
  TIELOx1_ASAP7_75t_L tie_low (.L(scan_out[0]));
- ICGx1_ASAP7_75t_R clock_gate (.CLK(clk), .ENA(high), .SE(test_mode), .GCLK(clk_gated));
+ ICGx1_ASAP7_75t_SL clock_gate (.CLK(clk), .ENA(high), .SE(test_mode), .GCLK(clk_gated));
  TAPCELL_ASAP7_75t_L tap_0 ();
  FILLER_ASAP7_75t_L filler_0 ();
  FILLERxp5_ASAP7_75t_SL filler_1 ();

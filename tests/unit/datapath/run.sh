@@ -36,7 +36,7 @@ done
 for lanes in 2 3; do
   echo "datapath: lint, $lanes SATD lanes"
   verilator --lint-only -Wall -Irtl -I"$here" -GSATD_LANES=$lanes --top-module cpe_datapath "${rtl[@]}" \
-    "$root/tb/models/ICGx1_ASAP7_75t_R.sv"
+    "$root/tb/models/ICGx1_ASAP7_75t_SL.sv"
 done
 
 # generate the vectors
@@ -83,7 +83,7 @@ build() {
   echo "datapath: build $name"
   verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --top-module cpe_datapath_tb -GSATD_LANES="$lanes" -Mdir "$out/obj_$name" -o sim \
-    "$here/cpe_datapath_tb.sv" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$@" >"$out/build_$name.log" 2>&1 || {
+    "$here/cpe_datapath_tb.sv" "$root/tb/models/ICGx1_ASAP7_75t_SL.sv" "$@" >"$out/build_$name.log" 2>&1 || {
     echo "datapath: build $name failed, see $out/build_$name.log"
     return 1
   }

@@ -9,7 +9,7 @@ mkdir -p "$out"
 fabric_rtl=(rtl/cpe_fabric.sv rtl/cpe_ahb_slave.sv rtl/cpe_config_crossing.sv rtl/cpe_sync.sv rtl/cpe_reset_sync.sv)
 memory_rtl=(rtl/cpe_sram_line.sv rtl/cpe_sram_ctx.sv rtl/cpe_sram_src.sv rtl/cpe_sram_hist.sv rtl/cpe_clock_gate.sv rtl/cpe_sync.sv
             tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv
-            tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv)
+            tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_SL.sv)
 seeds=(1 2 3 4 5)
 
 build() {

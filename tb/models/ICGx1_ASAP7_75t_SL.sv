@@ -1,6 +1,6 @@
-// ICGx1_ASAP7_75t_R behavioural model
+// ICGx1_ASAP7_75t_SL behavioural model
 
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
