@@ -656,6 +656,10 @@ H.266's fC in the lane phase table        the table swapped the outer taps of el
 ``ROW_NEXT`` writes counted, and the      a second write near a row start was lost, and
 core's taken count returned with each     ``hresetn`` alone acted as a write (bench tests
 snapshot round                            ``row_next_reset`` and ``row_next_twice``)
+a ``ROW_NEXT`` write at the count's       a write near the first row after a core reset, or
+limit is held until a row start shows     just after a row took three writes, was neither
+whether that row's snapshot held it       taken nor pending (bench tests
+                                          ``row_next_core_reset`` and ``row_next_stale``)
 the clock gate is ``ICGx1_ASAP7_75t_SL``  the gated registers' clocks arrived about 48 ps
 instead of the RVT cell                   after the free registers' at SS, a skew of 85.1 ps
                                           against 80 (``make clock-report``, run r33)

@@ -107,8 +107,20 @@ module cpe_ahb_slave (
   // The fabric counts writes, and the core returns with each snapshot round
   // the count that its last row took. A write stays pending until a row
   // takes a snapshot that holds it, so a second write that misses a row's
-  // snapshot is kept for the row after it. The count stops three ahead of
-  // the taken count, where further writes only change the value.
+  // snapshot is kept for the row after it.
+  //
+  // The count runs at most three ahead of the returned taken count, since
+  // a fourth would wrap onto it. That copy trails a row start by up to two
+  // rounds and reads 0 after a core reset until the first row starts, so a
+  // write that would be the fourth is held, not dropped, and further writes
+  // only change the values. While a write is held the count stays three
+  // ahead, so STATUS[0] reads 1. Once the returned count moves, a row has
+  // started.
+  // A count returned by the third capture after the last held write or
+  // later comes from a row whose snapshot held that write, and the held
+  // write is taken. One returned earlier comes from an older snapshot, and
+  // the held write is counted. Rows start at least 512 clk cycles apart, so
+  // one row start moves the count within that window.
   typedef enum logic [1:0] {
     ALIGN_MASK,
     ALIGN_READ,
@@ -122,6 +134,15 @@ module cpe_ahb_slave (
   logic         restart;
   logic         fresh_seen;
   logic         row_pending;
+  logic         held;
+  logic [1:0]   held_age;
+  logic [1:0]   held_base;
+  logic         held_resolve;
+  logic         held_move;
+  logic         held_left;
+  logic         held_write;
+  logic [1:0]   writes_base;
+  logic [1:0]   taken_now;
 
   // follow the fabric reset
   // hresetn cancels every untaken write. The first snapshot after it masks
@@ -162,8 +183,45 @@ module cpe_ahb_slave (
       if (capture) begin
         row_taken <= taken_count;
       end
-      if (write_row_next && row_writes + 2'd1 != (capture ? taken_count : row_taken)) begin
-        row_writes <= row_writes + 2'd1;
+      if (write_row_next && !held_write) begin
+        row_writes <= writes_base + 2'd1;
+      end
+      else begin
+        row_writes <= writes_base;
+      end
+    end
+  end
+
+  // resolve the held write
+  // held_age counts the captures since the last held write, up to 3. The
+  // capture that sees the count move is one more.
+  assign taken_now = capture ? taken_count : row_taken;
+  assign held_resolve = capture && held && taken_count != held_base;
+  assign held_move = held_resolve && held_age != 2'd2 && held_age != 2'd3;
+  assign held_left = held && !held_resolve;
+  assign writes_base = row_writes + 2'(held_move);
+  assign held_write = held_left || writes_base + 2'd1 == taken_now;
+
+  // hold a write at the limit
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      held <= 1'b0;
+      held_age <= 2'd0;
+      held_base <= 2'd0;
+    end
+    else if (align_state == COUNTING) begin
+      if (write_row_next && held_write) begin
+        held <= 1'b1;
+        held_age <= 2'd0;
+        if (!held_left) begin
+          held_base <= taken_now;
+        end
+      end
+      else begin
+        held <= held_left;
+        if (capture && held_age != 2'd3) begin
+          held_age <= held_age + 2'd1;
+        end
       end
     end
   end

@@ -172,6 +172,33 @@ module cpe_tb;
     $finish;
   end
 
+  // timed s_luma beats and ROW_NEXT data phases
+  int unsigned luma_beats = 0;
+  int unsigned beat_watched = 0;
+  realtime     beat_time = 0;
+  int unsigned row_next_ends = 0;
+  realtime     row_next_end = 0;
+  bit          row_next_phase = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && s_luma_tvalid && s_luma_tready) begin
+      if (luma_beats == beat_watched) beat_time = $realtime;
+      luma_beats++;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      row_next_phase = 0;
+    end else if (ahb_hready) begin
+      if (row_next_phase) begin
+        row_next_end = $realtime;
+        row_next_ends++;
+      end
+      row_next_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == REG_ROW_NEXT;
+    end
+  end
+
   // back to the start of a row
   task automatic fresh_core();
     if (!core_fresh) begin
@@ -849,6 +876,310 @@ module cpe_tb;
     for (int gap = 0; gap < 6; gap++) row_next_trial(3, gap);
   endtask
 
+  // row_next_core_reset and row_next_stale timing
+  // The readies rise 130 cycles after the first clk edge with rst_n high,
+  // so the first beat after a core reset is taken 131 cycles after that
+  // edge. A row offered just after a clk edge takes its first beat on the
+  // next edge.
+  localparam int  BEAT_CYCLES = 131;
+  localparam int  START_CYCLES = 1;
+  localparam int  RECORD_CYCLES = 1500;
+  localparam int  CORE_RESET_STEPS = 16;
+  localparam real CORE_RESET_EARLY_NS = -30.0;
+  localparam real CORE_RESET_LATE_NS = 10.0;
+  localparam int  STALE_STEPS = 20;
+  localparam real STALE_EARLY_NS = 1.2;
+  localparam real STALE_LATE_NS = 20.0;
+
+  // Both resets, the case's registers, then rows of the case back to back,
+  // each on a ROW_NEXT write of its own
+  task automatic rows_after_resets(int rows, string label, output bit ok);
+    int unsigned failures_before = failures;
+    ok = 0;
+    clocks.both_resets(random_range(4, 12), random_range(2, 6), random_range(-3, 3));
+    while (!rst_n || !hresetn) @(posedge clk);
+    repeat (8) @(posedge clk);
+    core_fresh = 0;
+    env.configure();
+    for (int r = 0; r < rows; r++) begin
+      if (r > 0) begin
+        env.status_clears(env.epoch, $sformatf("before the ROW_NEXT write of row %0d", r), ok);
+        if (!ok) return;
+        env.ahb.write(REG_ROW_NEXT, env.cfg[4]);
+      end
+      env.start($sformatf(" as row %0d %s", r, label));
+      env.finish(20000);
+      if (failures != failures_before) return;
+    end
+    env.status_clears(env.epoch, $sformatf("after %0d rows", rows), ok);
+  endtask
+
+  // Queue a ROW_NEXT write whose data phase ends within an hclk period of
+  // the given time. Its address phase starts on the first hclk edge after
+  // the push, so the data phase ends two periods after that edge.
+  task automatic push_row_next_at(realtime at, logic [31:0] value, output int unsigned id);
+    realtime push_time = at - 2.5 * clocks.hclk_period;
+    if (push_time > $realtime) #(push_time - $realtime);
+    id = env.ahb.push(OP_WRITE, REG_ROW_NEXT, value);
+  endtask
+
+  function automatic string ns_text(real value);
+    if (value < 0.0) return $sformatf("%0.1f ns", value);
+    return $sformatf("+%0.1f ns", value);
+  endfunction
+
+  // read STATUS behind a write, as times from its data phase's end
+  task automatic status_trace(int unsigned write_id, int reads, output string text);
+    logic [31:0] status;
+    realtime     times[$];
+    logic [31:0] values[$];
+    for (int i = 0; i < reads; i++) begin
+      env.ahb.read(REG_STATUS, status);
+      values.push_back(status);
+      times.push_back($realtime);
+      env.ahb.idle(2);
+    end
+    env.ahb.wait_op(write_id);
+    env.ahb.forget(write_id);
+    text = "STATUS";
+    foreach (values[i]) text = {text, $sformatf(" 0x%0h at %s", values[i], ns_text(times[i] - row_next_end))};
+  endtask
+
+  // wait for the watched beat
+  task automatic wait_watched_beat(int cycles, output bit seen);
+    longint limit = env.cycle + cycles;
+    while (beat_time == 0 && env.cycle < limit) @(posedge clk);
+    seen = beat_time != 0;
+  endtask
+
+  // One trial of row_next_core_reset. The counted rows run, rst_n falls
+  // for 4 cycles with the next row's luma offered, and ROW_NEXT is written
+  // 3 - counted times with 3 and then once with 2, that last write's data
+  // phase ending offset_ns from the first s_luma beat after the reset.
+  // Without north words a row that is not a first row gives no records,
+  // which shows the value that the row took. Outcome: 1 the row took the
+  // write, 2 the row ran with 3, 0 neither was seen.
+  task automatic core_reset_trial(int counted, real offset_ns, int trial, output int outcome);
+    string label = $sformatf("row_next_core_reset: trial %0d, %0d write%s counted", trial, counted,
+                             (counted == 1) ? "" : "s");
+    string trace;
+    string next_row = "not offered";
+    int unsigned id;
+    int unsigned ends;
+    logic [31:0] status;
+    realtime first_edge;
+    realtime data_end;
+    realtime after_beat;
+    longint start_cycle;
+    bit ok;
+    bit seen;
+    bit pending;
+    bit took_write;
+    bit next_started = 0;
+    outcome = 0;
+
+    env.load_case(case_names[0]);
+    rows_after_resets(counted, "before the core reset", ok);
+    if (!ok) return;
+
+    // offer the next row and reset the core under it
+    beat_watched = luma_beats;
+    beat_time = 0;
+    env.start(" from the core reset on");
+    clocks.core_reset(4);
+    @(posedge clk);
+    first_edge = $realtime;
+
+    // earlier writes of this variant
+    for (int w = 0; w < 3 - counted; w++) begin
+      repeat (random_range(2, 30)) @(posedge clk);
+      env.ahb.write(REG_ROW_NEXT, env.cfg[4]);
+    end
+
+    // the swept write, at a random hclk phase
+    clocks.shift_hclk(random_fraction(0.0, 1.9));
+    ends = row_next_ends;
+    push_row_next_at(first_edge + BEAT_CYCLES * clocks.clk_period + offset_ns, 32'h2, id);
+    status_trace(id, 6, trace);
+    data_end = row_next_end;
+    if (row_next_ends != ends + 1) begin
+      fail($sformatf("%s: the ROW_NEXT data phase was not seen", label));
+      return;
+    end
+    wait_watched_beat(2000, seen);
+    if (!seen) begin
+      fail($sformatf("%s: the first row after the core reset did not start (%s)", label, env.progress_text()));
+      env.running = 0;
+      return;
+    end
+    start_cycle = env.cycle;
+    after_beat = data_end - beat_time;
+
+    // pending flag once the row start has come back to the fabric
+    repeat (200) @(posedge clk);
+    env.ahb.read(REG_STATUS, status);
+    pending = status[0];
+
+    // records show whether the row is a first row
+    while (env.cand_got == 0 && env.cycle < start_cycle + RECORD_CYCLES) @(posedge clk);
+    took_write = env.cand_got == 0;
+    if (took_write) begin
+      env.running = 0;
+    end else begin
+      env.finish(20000);
+
+      // offer a row that is not a first row, with no further write
+      env.load_case(case_names[1]);
+      beat_watched = luma_beats;
+      beat_time = 0;
+      env.start(" with no ROW_NEXT write since the row before");
+      wait_watched_beat(600, next_started);
+      next_row = next_started ? "started" : "waited 600 cycles with s_luma_tready low";
+    end
+    $display("%s: write ends %s from the first beat, %s; the row took %0d (%0d records), STATUS 0x%0h after its start, next row %s",
+             label, ns_text(after_beat), trace, took_write ? 2 : 3, env.cand_got, status, next_row);
+
+    // judge the trial
+    if (took_write && pending)
+      fail($sformatf("%s: the row took the ROW_NEXT write of 2, yet STATUS reads 0x%0h after its start", label, status));
+    else if (!took_write && !pending)
+      fail($sformatf("%s: the row ran with 3, so the ROW_NEXT write of 2 ending %s from its first beat missed its snapshot, yet STATUS reads 0x%0h after its start and the next row %s: the write was neither taken nor left pending",
+                     label, ns_text(after_beat), status, next_row));
+    else if (!took_write && !next_started)
+      fail($sformatf("%s: STATUS reads 0x%0h after the row started, yet the next row %s", label, status, next_row));
+    if (next_started) begin
+      env.status_clears(env.epoch, "after the row after the core reset started", ok);
+      env.finish(20000);
+    end
+    env.running = 0;
+    outcome = took_write ? 1 : 2;
+  endtask
+
+  // Sweep a ROW_NEXT write across the first row start after a core reset,
+  // with three, two or one writes counted before the reset
+  task automatic test_row_next_core_reset();
+    int trial = 0;
+    int outcome;
+    int took[4];
+    int ran_old[4];
+    env.load_case(case_names[0]);
+    if (env.rows != 1 || env.row_regions != 16 || env.regions != 16 || env.cfg[4] != 32'h3 || env.north_words != 0) begin
+      fail($sformatf("case %s needs one whole row of one CTU that is a first and a last row", case_names[0]));
+      return;
+    end
+    env.load_case(case_names[1]);
+    if (env.row_regions != 16 || env.regions != 16 || env.cfg[4] != 32'h2) begin
+      fail($sformatf("case %s needs one whole row of one CTU that is a last row and not a first row", case_names[1]));
+      return;
+    end
+    env.rows_by_test = 1;
+    for (int counted = 3; counted >= 1; counted--) begin
+      took[counted] = 0;
+      ran_old[counted] = 0;
+      for (int step = 0; step < CORE_RESET_STEPS; step++) begin
+        real offset_ns = CORE_RESET_EARLY_NS + (CORE_RESET_LATE_NS - CORE_RESET_EARLY_NS) * step / (CORE_RESET_STEPS - 1);
+        core_reset_trial(counted, offset_ns + random_fraction(-0.5, 0.5), trial++, outcome);
+        if (outcome == 1) took[counted]++;
+        if (outcome == 2) ran_old[counted]++;
+      end
+      $display("row_next_core_reset: %0d counted, %0d trials: %0d rows took the write, %0d ran with 3",
+               counted, CORE_RESET_STEPS, took[counted], ran_old[counted]);
+      if (took[counted] == 0 || ran_old[counted] == 0)
+        fail($sformatf("row_next_core_reset: with %0d counted, %0d rows took the write and %0d ran with 3, so the sweep did not cross the row's snapshot",
+                       counted, took[counted], ran_old[counted]));
+    end
+    env.rows_by_test = 0;
+  endtask
+
+  // One trial of row_next_stale. A row takes three writes, and a fourth
+  // ends offset_ns after that row's first beat, so it must stay pending.
+  task automatic stale_trial(real offset_ns, int trial);
+    string label = $sformatf("row_next_stale: trial %0d", trial);
+    string trace;
+    string next_row;
+    int unsigned id;
+    logic [31:0] status;
+    realtime start_edge;
+    realtime after_beat;
+    bit ok;
+    bit seen;
+    bit next_started;
+
+    env.load_case(case_names[0]);
+    rows_after_resets(1, "before three writes", ok);
+    if (!ok) return;
+
+    // three writes while the next row waits
+    for (int w = 0; w < 3; w++) env.ahb.write(REG_ROW_NEXT, env.cfg[4]);
+    env.ahb.read(REG_STATUS, status);
+    if (!status[0]) fail($sformatf("%s: STATUS reads 0x%0h after three ROW_NEXT writes", label, status));
+    repeat (random_range(50, 200)) @(posedge clk);
+
+    // Offer the row 10 cycles ahead, so that the fourth write can be
+    // queued before the row's first beat.
+    clocks.shift_hclk(random_fraction(0.0, 1.9));
+    @(posedge clk);
+    start_edge = $realtime + 10 * clocks.clk_period;
+    beat_watched = luma_beats;
+    beat_time = 0;
+    fork
+      push_row_next_at(start_edge + START_CYCLES * clocks.clk_period + offset_ns, env.cfg[4], id);
+      begin
+        repeat (10) @(posedge clk);
+        env.start(" on three ROW_NEXT writes");
+      end
+    join
+    status_trace(id, 4, trace);
+    wait_watched_beat(200, seen);
+    if (!seen) begin
+      fail($sformatf("%s: the row did not start on three ROW_NEXT writes", label));
+      env.running = 0;
+      return;
+    end
+    after_beat = row_next_end - beat_time;
+    if (after_beat <= 0) begin
+      fail($sformatf("%s: the ROW_NEXT write ends %s from the first beat, not after it", label, ns_text(after_beat)));
+      env.running = 0;
+      return;
+    end
+
+    // pending flag once the row start has come back to the fabric
+    repeat (200) @(posedge clk);
+    env.ahb.read(REG_STATUS, status);
+    env.finish(20000);
+
+    // the row after, with no further write
+    beat_watched = luma_beats;
+    beat_time = 0;
+    env.start(" with no ROW_NEXT write since the row before");
+    wait_watched_beat(600, next_started);
+    next_row = next_started ? "started" : "waited 600 cycles with s_luma_tready low";
+    $display("%s: write ends %s after the first beat, %s; STATUS 0x%0h after the start, next row %s", label,
+             ns_text(after_beat), trace, status, next_row);
+    if (!status[0] || !next_started)
+      fail($sformatf("%s: a ROW_NEXT write ending %s after the first beat of a row that took three writes: STATUS reads 0x%0h after the start and the next row %s, so the write was neither taken nor left pending",
+                     label, ns_text(after_beat), status, next_row));
+    if (next_started) begin
+      env.status_clears(env.epoch, "after the row after started", ok);
+      env.finish(20000);
+    end
+    env.running = 0;
+  endtask
+
+  // Sweep a ROW_NEXT write over the round after a row took three writes
+  task automatic test_row_next_stale();
+    env.load_case(case_names[0]);
+    if (env.rows != 1 || env.row_regions != 16 || env.regions != 16 || env.cfg[4] != 32'h3 || env.north_words != 0) begin
+      fail($sformatf("case %s needs one whole row of one CTU that is a first and a last row", case_names[0]));
+      return;
+    end
+    env.rows_by_test = 1;
+    for (int step = 0; step < STALE_STEPS; step++)
+      stale_trial(STALE_EARLY_NS + (STALE_LATE_NS - STALE_EARLY_NS) * step / (STALE_STEPS - 1), step);
+    $display("row_next_stale: %0d trials", STALE_STEPS);
+    env.rows_by_test = 0;
+  endtask
+
   // Hold the RTL's assertions off until the reset has cleared the random
   // start state of a two-state or gate-level run
   initial $assertoff;
@@ -904,6 +1235,8 @@ module cpe_tb;
       "handoff":     test_handoff();
       "row_next_reset": test_row_next_reset();
       "row_next_twice": test_row_next_twice();
+      "row_next_core_reset": test_row_next_core_reset();
+      "row_next_stale": test_row_next_stale();
       default:       fail($sformatf("unknown test %s", test_names[t]));
     endcase
     repeat (20) @(posedge clk);

@@ -310,6 +310,7 @@ module cpe_fabric_tb;
   bit         row_start_request = 1'b0;
   int         row_takes = 0;
   int         request_takes = 0;
+  real        take_time = -1.0e6;
   logic       taken_first_row;
   logic       taken_last_row;
 
@@ -323,6 +324,9 @@ module cpe_fabric_tb;
   assign row_fresh_next = rst || (row_fresh && !row_take);
 
   always @(posedge clk) begin
+    if (row_take) begin
+      take_time = $realtime;
+    end
     if (rst) begin
       row_fresh <= 1'b1;
       row_taken <= 2'd0;
@@ -336,7 +340,15 @@ module cpe_fabric_tb;
     end
   end
 
+  // keep rows 512 clk cycles apart
+  task automatic row_spacing();
+    if ($realtime < take_time + 511.5) begin
+      #(take_time + 511.5 - $realtime);
+    end
+  endtask
+
   task automatic row_start(output bit started);
+    row_spacing();
     request_takes = row_takes;
     row_start_request = 1'b1;
     started = 1'b0;
@@ -391,6 +403,20 @@ module cpe_fabric_tb;
     if (rst === 1'b1) begin
       cfg_seen = 1'b0;
       reset_acted = 1'b1;
+    end
+  end
+
+  // Limit monitor: a ROW_NEXT write that reaches the core with the count
+  // unchanged met the fabric's limit of three writes ahead
+  bit         limit_armed = 1'b0;
+  logic [1:0] limit_count;
+  logic [1:0] limit_value;
+
+  always @(posedge clk) begin
+    #0.01;
+    if (limit_armed && cfg_loaded === 1'b1 && cfg_row_count === limit_count &&
+        {cfg_last_row, cfg_first_row} === limit_value) begin
+      limit_armed = 1'b0;
     end
   end
 
@@ -632,6 +658,287 @@ module cpe_fabric_tb;
     ahb_read(12'h018, status);
   endtask
 
+  // Held writes
+
+  task automatic expect_row(string where, logic [1:0] value);
+    bit started;
+    row_start(started);
+    if (!started || {taken_last_row, taken_first_row} !== value) begin
+      fail($sformatf("%s: row took ROW_NEXT %b with started %b, expected %b", where,
+                     {taken_last_row, taken_first_row}, started, value));
+    end
+  endtask
+
+  task automatic expect_pending(string where);
+    logic [31:0] status;
+    ahb_read(12'h018, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("%s: STATUS 0x%0h, ROW_NEXT write neither taken by a row nor pending", where, status));
+    end
+  endtask
+
+  task automatic expect_settled(string where);
+    logic [31:0] status;
+    bit started;
+    take_settles();
+    ahb_read(12'h018, status);
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: STATUS 0x%0h still pending after the row took every write", where, status));
+    end
+    row_start(started);
+    if (started) begin
+      fail($sformatf("%s: a second row started on writes already taken", where));
+    end
+  endtask
+
+  // write ROW_NEXT and watch for it at the given count
+  task automatic limit_write(logic [1:0] value, logic [1:0] count);
+    limit_count = count;
+    limit_value = value;
+    limit_armed = 1'b1;
+    ahb_write(12'h014, {30'd0, value});
+  endtask
+
+  // start a row and write ROW_NEXT a few ns behind its take
+  bit row_start_done;
+
+  task automatic row_with_write_behind(logic [1:0] value, output bit started);
+    int takes;
+    takes = row_takes;
+    row_start_done = 1'b0;
+    fork
+      begin
+        // take at a random point of the snapshot round
+        row_spacing();
+        #($urandom_range(0, 1600) / 100.0);
+        row_start(started);
+        row_start_done = 1'b1;
+      end
+      begin
+        while (row_takes == takes && !row_start_done) begin
+          @(posedge clk);
+          #0.01;
+        end
+        #($urandom_range(0, 600) / 100.0);
+        limit_write(value, cfg_row_count);
+      end
+    join
+  endtask
+
+  // A row takes three counted writes, or those and a fourth held at the
+  // limit, and a write may follow its take before the round returns. The
+  // fourth write and the one behind the take change the value, so the limit
+  // monitor matches no snapshot from before them.
+  task automatic test_writes_behind_take(int writes, bit behind, int count);
+    int behind_limits;
+    int behind_trials;
+    behind_limits = 0;
+    behind_trials = 0;
+    if (behind) begin
+      $display("fabric: %0d writes behind a row that took %0d writes", count, writes);
+    end
+    else begin
+      $display("fabric: %0d rows that took %0d writes", count, writes);
+    end
+
+    // Whether a write behind the take meets the limit depends on the phase
+    // of the snapshot round, so trials go on, up to four times the count,
+    // until one has.
+    for (int i = 0; i < count || (behind && behind_limits == 0 && i < 4 * count); i++) begin
+      string where;
+      bit started;
+      logic [1:0] start_count;
+      logic [1:0] taken;
+      logic [1:0] value;
+      where = $sformatf("%0d writes, %0s %0d", writes, behind ? "write behind the take" : "no write behind", i);
+
+      // write three counted values, then one at the limit
+      start_count = cfg_row_count;
+      for (int w = 0; w < 3; w++) begin
+        ahb_write(12'h014, {30'd0, 2'($urandom())});
+      end
+      if (writes > 3) begin
+        limit_write(ref_tuple[65:64] + 2'($urandom_range(1, 3)), start_count + 2'd3);
+      end
+      taken = ref_tuple[65:64];
+      value = taken + 2'($urandom_range(1, 3));
+      #(ROUND_NS);
+      if (writes > 3 && limit_armed) begin
+        fail($sformatf("%s: fourth write did not reach the core at count %0d", where, start_count + 2'd3));
+      end
+      limit_armed = 1'b0;
+
+      if (!behind) begin
+        expect_row(where, taken);
+        expect_settled(where);
+        continue;
+      end
+
+      // the write may find the taken count stale
+      behind_trials++;
+      row_with_write_behind(value, started);
+      if (!started || {taken_last_row, taken_first_row} !== taken) begin
+        fail($sformatf("%s: row took ROW_NEXT %b with started %b, expected %b", where,
+                       {taken_last_row, taken_first_row}, started, taken));
+      end
+      #(2.0 * ROUND_NS);
+      if (!limit_armed) begin
+        behind_limits++;
+      end
+      limit_armed = 1'b0;
+      expect_pending(where);
+      expect_row(where, value);
+      expect_settled(where);
+    end
+
+    if (behind) begin
+      $display("fabric: %0d of %0d writes behind the take met the count limit", behind_limits, behind_trials);
+      if (behind_limits == 0) begin
+        fail($sformatf("no write behind the take met the count limit in %0d tries", behind_trials));
+      end
+    end
+  endtask
+
+  task automatic take_pending_row();
+    logic [31:0] status;
+    ahb_read(12'h018, status);
+    if (status[0]) begin
+      expect_row("pending row", ref_tuple[65:64]);
+      take_settles();
+    end
+  endtask
+
+  task automatic test_held_after_core_reset(int count);
+    int behind_limits;
+    int behind_trials;
+    behind_limits = 0;
+    behind_trials = 0;
+    $display("fabric: %0d writes after a core reset, three writes ahead of its count", count);
+    for (int i = 0; i < count || (behind_limits == 0 && i < 4 * count); i++) begin
+      string where;
+      bit started;
+      logic [1:0] taken;
+      logic [1:0] value;
+      where = $sformatf("write after core reset %0d", i);
+
+      // bring the count to three, by rows or by pending writes
+      if (i % 4 < 2) begin
+        while (row_taken != 2'd3) begin
+          ahb_write(12'h014, {30'd0, 2'($urandom())});
+          #(ROUND_NS);
+          expect_row(where, ref_tuple[65:64]);
+          take_settles();
+        end
+      end
+      else begin
+        repeat (2'd3 - row_taken) begin
+          ahb_write(12'h014, {30'd0, 2'($urandom())});
+        end
+        #(ROUND_NS);
+      end
+
+      // let the core's count of 0 reach the fabric
+      core_reset(4 + $urandom_range(0, 8));
+      ref_pending = 1'b1;
+      #(2.0 * ROUND_NS);
+      if (cfg_row_count !== 2'd3) begin
+        fail($sformatf("%s: count %0d after the core reset, expected 3", where, cfg_row_count));
+      end
+
+      taken = ref_tuple[65:64];
+      value = taken + 2'($urandom_range(1, 3));
+      if (i % 2 == 0) begin
+        // the first row takes the held write
+        limit_write(value, 2'd3);
+        #(ROUND_NS);
+        if (limit_armed) begin
+          fail($sformatf("%s: write three ahead of the core's count did not reach it at count 3", where));
+        end
+        limit_armed = 1'b0;
+        expect_row(where, value);
+        expect_settled(where);
+      end
+      else begin
+        // the write follows the first row's take
+        behind_trials++;
+        row_with_write_behind(value, started);
+        if (!started || {taken_last_row, taken_first_row} !== taken) begin
+          fail($sformatf("%s: first row took ROW_NEXT %b with started %b, expected %b", where,
+                         {taken_last_row, taken_first_row}, started, taken));
+        end
+        #(2.0 * ROUND_NS);
+        if (!limit_armed) begin
+          behind_limits++;
+        end
+        limit_armed = 1'b0;
+        ref_restart = 1'b0;
+        expect_pending(where);
+        expect_row(where, value);
+        expect_settled(where);
+      end
+    end
+
+    $display("fabric: %0d of %0d writes behind the first row's take met the count limit", behind_limits, behind_trials);
+    if (behind_limits == 0) begin
+      fail("no write behind the first row's take met the count limit");
+    end
+  endtask
+
+  // A write lands near a row's take, before or after it, and the value that
+  // the row took shows whether its snapshot held the write.
+  task automatic test_write_racing_take(int writes, int count);
+    int taken_writes;
+    taken_writes = 0;
+    $display("fabric: %0d writes racing the take of a row behind %0d writes", count, writes);
+    for (int i = 0; i < count; i++) begin
+      string where;
+      bit started;
+      logic [1:0] earlier;
+      logic [1:0] value;
+      logic [1:0] row_value;
+      where = $sformatf("%0d writes, write racing the take %0d", writes, i);
+
+      // write three counted values and any held ones
+      for (int w = 0; w < writes; w++) begin
+        ahb_write(12'h014, {30'd0, 2'($urandom())});
+      end
+      #(ROUND_NS);
+      earlier = ref_tuple[65:64];
+      value = earlier + 2'($urandom_range(1, 3));
+
+      // write from 40 ns before the take to 24 ns after it
+      row_spacing();
+      fork
+        begin
+          #($urandom_range(0, 4000) / 100.0);
+          row_start(started);
+        end
+        begin
+          #($urandom_range(0, 2400) / 100.0);
+          ahb_write(12'h014, {30'd0, value});
+        end
+      join
+
+      row_value = {taken_last_row, taken_first_row};
+      if (!started || (row_value !== earlier && row_value !== value)) begin
+        fail($sformatf("%s: row took ROW_NEXT %b with started %b, expected %b or %b", where,
+                       row_value, started, earlier, value));
+      end
+
+      // a write that missed the row waits for the next
+      if (row_value === value) begin
+        taken_writes++;
+      end
+      else begin
+        #(2.0 * ROUND_NS);
+        expect_pending(where);
+        expect_row(where, value);
+      end
+      expect_settled(where);
+    end
+    $display("fabric: %0d of %0d racing writes taken by their row", taken_writes, count);
+  endtask
+
   // After hresetn alone, a row waits for a new ROW_NEXT write
   task automatic take_next_row(string where);
     bit started;
@@ -743,7 +1050,7 @@ module cpe_fabric_tb;
 
   // watchdog
   initial begin
-    #200000;
+    #1000000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -769,6 +1076,11 @@ module cpe_fabric_tb;
 
     test_registers();
     test_row_settings();
+    test_writes_behind_take(3, 1'b1, 12);
+    test_writes_behind_take(4, 1'b0, 4);
+    test_held_after_core_reset(8);
+    test_write_racing_take(3, 16);
+    test_write_racing_take(4, 16);
     test_back_to_back();
     test_random_traffic(600);
     test_crossing(30);
@@ -776,6 +1088,12 @@ module cpe_fabric_tb;
     test_first_cycle_after_ahb_reset();
     test_reset_sweep();
     test_random_traffic(200);
+
+    // a write behind a row that took a held write
+    if ($test$plusargs("held_behind_take")) begin
+      take_pending_row();
+      test_writes_behind_take(4, 1'b1, 8);
+    end
 
     $display("fabric: %0d checks, %0d snapshot loads, %0d errors", checks, snapshot_changes, errors);
     if (errors == 0) begin
