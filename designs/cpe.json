@@ -89,13 +89,11 @@
       "+test=stalls +case=south +seed=1",
       "+test=ahb +case=flat",
       "+test=reset_core +case=workload +seed=2",
-      "+test=reset_ahb +case=flat +seed=3",
-      "+test=reset_min +case=flat +seed=4",
+      "+test=reset_ahb,reset_min +case=flat +seed=3",
       "+test=corners +case=extremes,lm_degenerate,ties,same_bin,ctu_step,filter_phases",
       "+test=review +case=split_luma,fused_winner,falling_costs",
       "+test=rows,row_next_reset,row_next_twice +case=two_rows +watchdog_us=600",
-      "+test=row_next_core_reset +case=filter_phases,pair_b +seed=7 +watchdog_us=1500",
-      "+test=row_next_stale +case=filter_phases +seed=8 +watchdog_us=600",
+      "+test=row_next_core_reset,row_next_stale +case=filter_phases,pair_b +seed=7 +watchdog_us=2100",
       "+test=north +case=north +seed=5",
       "+test=latency_jit +case=latency_jit",
       "+test=handoff +case=north,ctu_step +seed=6"
