@@ -41,6 +41,9 @@ r30  release 1.1's flow, clean build final      +22.0   0       +2.1    0       
 r31  release run of de4c815, stopped placement
 r32  last ECO round, wires kept      final      +21.6   0       +2.0    0        0       23,556
 r33  RTL with fC, counted ROW_NEXT   signoff    -2.7    -0.003  +1.1    0        0       23,437
+r35  port ECO by the nearest net    signoff    +8.4    0       -1.0    0        0       23,436
+r36  two Vt swaps on r35's route    signoff    +2.2    0       +1.1    0        0       23,436
+r37  RTL with the held write, SL gate synthesis
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -110,3 +113,14 @@ round; the next session took that round up with the port path expansion
 and placement estimates of commit ``1a8ad89`` and went on to the GDS and
 both ``signoff`` runs. Its row gives the block's ``signoff`` run, which
 fails ``slack`` and ``rtl``; the area is ``signoff``'s cell area.
+
+r35 took run r33's filled ECO route through the last ECO round of commit
+``325c54b``, its route, the final stage, GDS, own checks and a block
+``signoff`` run that was stopped after 2 h 10 min; its setup is the final
+stage's and its hold ``signoff``'s at FF. r36 swapped two cells of r35's
+route to slower flavours of the same footprint and took the result
+through the final stage and both ``signoff`` runs, the pair's stopped by
+the end of the session; its slacks are the block's ``signoff`` run's.
+r37 builds commit ``9c50364``, the RTL with the held ``ROW_NEXT`` write
+and the SLVT clock gate, from a clean checkout; its row gives the last
+stage it has reached.

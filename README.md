@@ -30,37 +30,43 @@ with its run record (r13, r15, r16, r17). Every other own check passes on
 r14's final database. The RTL of commit `f0ca5a9` is frozen, with five
 changes since, each with its reason (`doc/plan.rst`, RTL freeze).
 
-The RTL on main has two of those changes that release 1.0 lacks. The
-prediction filter takes H.266's fC, whose rows the specification had
-printed with the outer taps of eleven phases swapped (bench case
-`filter_phases`). The fabric counts `ROW_NEXT` writes and the core returns
-the count that each row took, so a second write near a row start is kept
-for the next row and `hresetn` no longer acts as a write (bench tests
-`row_next_reset` and `row_next_twice`). The shift-mode constraints now
-leave `test_mode` free, because with it held the clock gate passed no
-clock and the gated half of the `clk` registers went untimed in that mode;
-`make clock-coverage` fails on any register without a clock. This RTL has
-no signed-off layout yet. Run r33 (`runs/r33_new_rtl.rst`) built
-commit `b529293` from a clean clone to the GDS: its last ECO round, with
-the flow of commit `1a8ad89`, expanded the two input port paths that
-missed setup (`flow/port_eco.tcl`) and estimated its changes on
-placement. The final stage read setup +3.5 ps and hold +2.3 and +2.5 ps
-at SS and FF, and the core is 54.98% full. The block's `signoff` run on it (checkout
-at commit `20e2227`, `--record`) ends **SIGNOFF FAIL** with 26 checks
-passed and two failed: `slack` (setup -2.7 ps
-at SS on one endpoint, `s_luma_tvalid` to the downsampler's `in_ctu[6]`,
-a port path that the round had not expanded) and `rtl` (4,352 of 24,882
-registers' next states differ from the RTL, and 18 macro inputs); hold
-is +1.1 ps, and `equiv`, `gatesim` (24 items), DRC, LVS, routing and the
-electrical checks are among those that pass. The pair's run ends
-**SIGNOFF FAIL** with 27 passed and only `levels` failed, on the block's
-FAIL. `rtl` fails the
-same way on r33's synthesized netlist and on the former RTL's netlist
-synthesized on this machine (5,130 registers), though run r30's `signoff`
-passed it on the former RTL; its cause is not found. The own clock check
-fails on skew at SS (85.1 ps against 80: the gated tree's leaves arrive
-up to 348.9 ps, the free tree's from 263.7 ps). The figures below are
-release 1.0's, of the former RTL.
+The RTL on main has four changes that release 1.0 lacks, each with its
+reason in `doc/plan.rst` (RTL freeze). The prediction filter takes
+H.266's fC, whose rows the specification had printed with the outer taps
+of eleven phases swapped (bench case `filter_phases`). The fabric counts
+`ROW_NEXT` writes and the core returns the count that each row took, so a
+second write near a row start is kept for the next row and `hresetn` no
+longer acts as a write (bench tests `row_next_reset` and
+`row_next_twice`). A write that would bring the count four ahead of the
+fabric's copy of the taken count is held until a row start shows whether
+that row's snapshot held it, so a write just after a row took three
+writes, or near the first row after a core reset, is no longer lost
+(bench tests `row_next_core_reset` and `row_next_stale`). The clock gate
+is the SLVT cell `ICGx1_ASAP7_75t_SL`, since behind the RVT gate the
+gated registers' clocks arrived about 48 ps after the free ones. The
+shift-mode constraints leave `test_mode` free, because with it held the
+clock gate passed no clock and the gated half of the `clk` registers went
+untimed in that mode; `make clock-coverage` fails on any register
+without a clock. The last two RTL changes (commits `a74a114` and
+`b138cdb`) have no layout yet.
+
+The newest routed blocks are of the RTL before those two changes. Run r35
+(`runs/r35_port_eco.rst`) took run r33's route through the last ECO round
+of commit `325c54b`, which expands a port path by the net nearest the
+register: setup +8.4 ps at SS in the final stage (r33: +3.5 ps), and its
+block `signoff` run, stopped after 2 h 10 min, passed setup but missed
+hold at FF by 1.0 ps on the port path to the luma ready register. Run r36
+(`runs/r36_vt_swap.rst`) gave two cells of that path slower flavours of
+the same footprint (`flow/vt_swap.tcl`). Its block `signoff` run passes
+every timing item (setup +2.2 ps at SS, hold +1.1 ps at FF) and ends
+**SIGNOFF FAIL** on one item alone, which asked for r33's setup row to be
+removed from `signoff/pending`, with `rtl` open. The pair's run was
+stopped by the end of the session after 25 checks had passed. The own
+clock check fails on skew (85.1 ps at SS against 80) on r33's tree, and
+the other own checks pass. Run r37 builds main's RTL from a clean
+checkout of commit `9c50364` and has no routed result yet.
+
+The figures below are release 1.0's, of the former RTL.
 
 Release 1.0.1 is in preparation (`doc/release.rst`). A clean build of
 release 1.0 on another machine stopped in the ECO's incremental global
@@ -159,27 +165,22 @@ benches (CI).
 
 ## What is open
 
-- **The current RTL's layout and sign-off.** Run r33
-  (`runs/r33_new_rtl.rst`) reached the GDS and the block's `signoff`
-  run, which fails `slack` and `rtl`; the own clock check fails on skew,
-  and the other own checks pass. Setup: commit `50bf5df` makes the last
-  ECO round expand every input port path under the ECO's 10 ps setup
-  margin, up to eight; on r33's database that caught the same two
-  endpoints, since `in_ctu[6]` lost its slack only after the expansions.
-  A setup repair to 10 ps in that round (run r33b in r33's record) ended
-  at +4.2 ps on its estimate against +5.3 ps with the repair to 0 ps, and
-  was reverted; its route was killed for memory. The `in_ctu[6]` miss has
-  no fix yet: expanding it as well, or placing the selectors so that the
-  port's net does not reach 170 um south, are the next tries. `rtl`: the
-  check also fails on the former RTL's netlist synthesized here, so the
-  next step is to find which registers it cannot pair (1,174 of the RTL's
-  have no partner, mostly in the datapath) and why run r30's
-  netlist paired them. Skew: the gated tree's leaves arrive about 80 ps
-  after the free tree's at SS; the tree needs balancing before the next
-  layout. The last ECO round met broken global routes on the first
-  round's incremental guides (RSZ-0074 on net after net) and now
-  estimates on placement; the round had run on run r30's route without
-  them, and the cause was not found.
+- **The current RTL's layout and sign-off.** Main's RTL (commits
+  `a74a114` and `b138cdb`) has no routed block yet; run r37 builds it
+  from a clean checkout, and both `signoff` runs and the own checks must
+  then be run on it. A layout and its sign-off take about 9 h on this
+  machine, longer than one session. `rtl` fails on every netlist
+  synthesized on this machine, the former RTL's included, though run
+  r30's `signoff` run passed it (`signoff/pending`). Among the RTL's
+  1,174 registers without a partner are 320 bits of the datapath's
+  `reference_s0`, copies of the same reference samples that synthesis
+  merged into one flop each; the cause of the others is not found. The
+  clock skew of runs r33 to r36 (85.1 ps at SS) comes from the RVT clock
+  gate, which main's RTL replaces; a probe with the SLVT gate on r35's
+  final database read 55.7 ps, and hold at FF -1.1 ps there, which the
+  new layout's ECO must repair. In r36, `signoff` timed setup 6.2 ps
+  tighter than the flow on the port path to `in_ctu[5]` (+2.2 ps against
+  +8.4 ps), so the ECO's 10 ps port margin is thin.
 - **Release 1.0.1's release run** has not been made: one `make signoff`
   with `--record` and `--release` at both levels from a clean checkout of
   commit `de4c815`. The first attempt, run r20, failed the clock check and
@@ -258,8 +259,8 @@ build folder. Both `signoff` runs pass, and both wrote their rows of
 - `signoff` takes one Liberty view per corner for a hard block, so the
   pair's sign-off times hold at the copies' outputs on the late view, up to
   25 ps optimistic there. The pair's flat timing covers those paths.
-- The clock gate uses the RVT cell `ICGx1_ASAP7_75t_R` while LVT is the
-  base.
+- The layouts of runs r33 to r36 have the RVT clock gate
+  `ICGx1_ASAP7_75t_R`; main's RTL has the SLVT gate `ICGx1_ASAP7_75t_SL`.
 
 ## Building and testing
 
@@ -320,6 +321,13 @@ the block's report. Logs are in `build/logs`. Its parts:
 | `make pair-flat-timing` | both copies' netlists and parasitics with the pair's, timed flat at SS and FF, with the copies' crossing constraints and the lower copy's clock 80 ps early and late |
 | `make column-sim` | four RTL copies and a wrap store, 8 rows of 24 CTUs, outside CI |
 | `make census STAGE_DB=5_1_grt` | a report, not a check: hold delay cells on scan-in and on functional paths, repair buffers by kind, cells and taps and the utilization of a stage database (`scripts/census.tcl`) |
+
+The Vt swap stage `flow/vt_swap.tcl` and its list `runs/r36_hold_swaps.txt`
+are outside `make` and CI. They run at commit `9c50364` on run r35's
+`6_7_hold_fill.odb` (`make tcl SCRIPT=flow/vt_swap.tcl` with
+`VT_SWAP_FROM`, `VT_SWAP_TO`, `VT_SWAP_LIST` and `VT_SWAP_SPEF`, then
+the final stage and GDS with `FINAL_FROM=6_8_vt`), and a new layout of main's RTL does not
+need them.
 
 The own checks each have a test that is seen to fail on a bad input
 (`tests/*_check.sh`, `tests/liberty_check.sh`, `make test-scan-sim`,
