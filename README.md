@@ -289,7 +289,7 @@ OpenROAD (`tests/stage_env_check.sh`, also on a Makefile whose stage
 settings reach other stages and on one whose last ECO round has no full
 route to fall back on, where it must fail). It took 26 minutes in a
 clean clone with an empty HOME at `nice -n 19` beside a layout run
-(commit `0d5aac6`).
+(commit `969a38a`).
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
 `signoff` on each and the project's own checks (`SIGNOFF_RUN=r14` names
