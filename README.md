@@ -171,10 +171,14 @@ benches (CI).
   then be run on it. A layout and its sign-off take about 9 h on this
   machine, longer than one session. `rtl` fails on every netlist
   synthesized on this machine, the former RTL's included, though run
-  r30's `signoff` run passed it (`signoff/pending`). Among the RTL's
-  1,174 registers without a partner are 320 bits of the datapath's
-  `reference_s0`, copies of the same reference samples that synthesis
-  merged into one flop each; the cause of the others is not found. The
+  r30's `signoff` run passed it (`signoff/pending`). A lock-step
+  simulation of r36's netlists against the RTL, not a proof, found the
+  check's unpaired registers to be merged copies (893, such as 320 bits
+  of `reference_s0`), constant or unread registers (87) and flops kept
+  under other names (185). Some flops carry a name one bit off the RTL
+  bit that they hold (`error_carry_s4`, `carry_s3`), and the check pairs
+  them by that name; 630 of its 632 differing registers follow from such
+  pairs. How synthesis comes to those names is not found. The
   clock skew of runs r33 to r36 (85.1 ps at SS) comes from the RVT clock
   gate, which main's RTL replaces; a probe with the SLVT gate on r35's
   final database read 55.7 ps, and hold at FF -1.1 ps there, which the
