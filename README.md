@@ -48,7 +48,7 @@ shift-mode constraints leave `test_mode` free, because with it held the
 clock gate passed no clock and the gated half of the `clk` registers went
 untimed in that mode; `make clock-coverage` fails on any register
 without a clock. The last two RTL changes (commits `a74a114` and
-`b138cdb`) have no layout yet.
+`b138cdb`) have no finished layout yet.
 
 The newest routed blocks are of the RTL before those two changes. Run r35
 (`runs/r35_port_eco.rst`) took run r33's route through the last ECO round
@@ -63,8 +63,12 @@ every timing item (setup +2.2 ps at SS, hold +1.1 ps at FF) and ends
 removed from `signoff/pending`, with `rtl` open. The pair's run was
 stopped by the end of the session after 25 checks had passed. The own
 clock check fails on skew (85.1 ps at SS against 80) on r33's tree, and
-the other own checks pass. Run r37 builds main's RTL from a clean
-checkout of commit `9c50364` and has no routed result yet.
+the other own checks pass. Run r37 (`runs/r37_held_write.rst`) builds
+main's RTL from a clean checkout of commit `9c50364`. Its detailed route
+and the ECO's route have no router violations, and its last ECO round
+expanded no port path and read setup +26.0 ps and hold +2.1 ps at FF on
+the extraction of the ECO's route. Its last route, final stage, GDS, own
+checks and `signoff` runs have not been run yet.
 
 The figures below are release 1.0's, of the former RTL.
 
@@ -166,9 +170,9 @@ benches (CI).
 ## What is open
 
 - **The current RTL's layout and sign-off.** Main's RTL (commits
-  `a74a114` and `b138cdb`) has no routed block yet; run r37 builds it
-  from a clean checkout, and both `signoff` runs and the own checks must
-  then be run on it. A layout and its sign-off take about 9 h on this
+  `a74a114` and `b138cdb`) has no finished block yet. Run r37 has
+  reached the last ECO round's route; its final stage, both `signoff`
+  runs and the own checks are still to be run. A layout and its sign-off take about 9 h on this
   machine, longer than one session. `rtl` fails on every netlist
   synthesized on this machine, the former RTL's included, though run
   r30's `signoff` run passed it (`signoff/pending`). A lock-step
