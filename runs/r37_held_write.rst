@@ -33,6 +33,8 @@ fill, extraction           436     5.0
 last ECO round             733     9.3      no port path under the 10 ps margin;
                                             17 buffers for 5 slew misses; setup
                                             +26.0 ps, hold +2.1 ps
+last round's route         1,736   28.0     incremental; 0 violations, 1,083,855
+                                            um
 ========================== ======= ======== ======================================== ==============
 
 Slacks are the stages' own, setup at SS and hold at FF, in ``func``.
@@ -56,8 +58,8 @@ the bench, the documents and the run records, not the RTL or the flow.
 Not run
 =======
 
-The run had reached the last ECO round's route (``6_6_hold_route``) when
-this record was written. Its fill, the final stage, the GDS, the own
+The run had finished the last ECO round's route (``6_6_hold_route``) and
+was filling it when this record was written. The final stage, the GDS, the own
 checks and both ``signoff`` runs have not been run, so the RTL of
 ``a74a114`` and ``b138cdb`` has no signed-off layout yet and the clock
 skew of this tree is not measured. The build folder is under

@@ -64,11 +64,11 @@ removed from `signoff/pending`, with `rtl` open. The pair's run was
 stopped by the end of the session after 25 checks had passed. The own
 clock check fails on skew (85.1 ps at SS against 80) on r33's tree, and
 the other own checks pass. Run r37 (`runs/r37_held_write.rst`) builds
-main's RTL from a clean checkout of commit `9c50364`. Its detailed route
-and the ECO's route have no router violations, and its last ECO round
+main's RTL from a clean checkout of commit `9c50364`. Its three detailed
+routes have no router violations, and its last ECO round
 expanded no port path and read setup +26.0 ps and hold +2.1 ps at FF on
-the extraction of the ECO's route. Its last route, final stage, GDS, own
-checks and `signoff` runs have not been run yet.
+the extraction of the ECO's route. Its final stage, GDS, own checks and
+`signoff` runs have not been run yet.
 
 The figures below are release 1.0's, of the former RTL.
 
@@ -171,7 +171,7 @@ benches (CI).
 
 - **The current RTL's layout and sign-off.** Main's RTL (commits
   `a74a114` and `b138cdb`) has no finished block yet. Run r37 has
-  reached the last ECO round's route; its final stage, both `signoff`
+  routed the last ECO round; its final stage, both `signoff`
   runs and the own checks are still to be run. A layout and its sign-off take about 9 h on this
   machine, longer than one session. `rtl` fails on every netlist
   synthesized on this machine, the former RTL's included, though run
