@@ -35,6 +35,10 @@ last ECO round             733     9.3      no port path under the 10 ps margin;
                                             +26.0 ps, hold +2.1 ps
 last round's route         1,736   28.0     incremental; 0 violations, 1,083,855
                                             um
+fill                       --      --
+final stage                673     --       on its extraction: setup +26.0 ps, hold
+                                            +9.5 ps at SS and +2.1 ps at FF
+GDS                        --      --       written at 20:13 UTC
 ========================== ======= ======== ======================================== ==============
 
 Slacks are the stages' own, setup at SS and hold at FF, in ``func``.
@@ -58,10 +62,9 @@ the bench, the documents and the run records, not the RTL or the flow.
 Not run
 =======
 
-The run had finished the last ECO round's route (``6_6_hold_route``) and
-was filling it when this record was written. The final stage, the GDS, the own
-checks and both ``signoff`` runs have not been run, so the RTL of
+The run reached the GDS at 20:13 UTC. The own checks and both
+``signoff`` runs have not been run, so the RTL of
 ``a74a114`` and ``b138cdb`` has no signed-off layout yet and the clock
 skew of this tree is not measured. The build folder is under
-``/var/cache`` and is not committed; a later session takes the run up
-from its last database with ``make gds`` in the same checkout.
+``/var/cache`` and is not committed; the own checks and ``make
+signoff`` can start from its final database in the same checkout.

@@ -67,7 +67,8 @@ the other own checks pass. Run r37 (`runs/r37_held_write.rst`) builds
 main's RTL from a clean checkout of commit `9c50364`. Its three detailed
 routes have no router violations, and its last ECO round
 expanded no port path and read setup +26.0 ps and hold +2.1 ps at FF on
-the extraction of the ECO's route. Its final stage, GDS, own checks and
+the extraction of the ECO's route. Its final stage read setup +26.0 ps
+and hold +2.1 ps at FF, and its GDS is written. Its own checks and
 `signoff` runs have not been run yet.
 
 The figures below are release 1.0's, of the former RTL.
@@ -171,7 +172,7 @@ benches (CI).
 
 - **The current RTL's layout and sign-off.** Main's RTL (commits
   `a74a114` and `b138cdb`) has no finished block yet. Run r37 has
-  routed the last ECO round; its final stage, both `signoff`
+  reached the GDS (final stage setup +26.0 ps, hold +2.1 ps at FF); both `signoff`
   runs and the own checks are still to be run. A layout and its sign-off take about 9 h on this
   machine, longer than one session. `rtl` fails on every netlist
   synthesized on this machine, the former RTL's included, though run
