@@ -43,7 +43,7 @@ r32  last ECO round, wires kept      final      +21.6   0       +2.0    0       
 r33  RTL with fC, counted ROW_NEXT   signoff    -2.7    -0.003  +1.1    0        0       23,437
 r35  port ECO by the nearest net    signoff    +8.4    0       -1.0    0        0       23,436
 r36  two Vt swaps on r35's route    signoff    +2.2    0       +1.1    0        0       23,436
-r37  held ROW_NEXT write, SL gate    final      +26.0   0       +2.1    0        0
+r37  held ROW_NEXT write, SL gate    signoff    +24.4   0       +0.8    0        0       23,358
 ==== =============================== ========== ======= ======= ======= ======== ======= ==========
 
 Area is the cell area without macros: synthesized for r01, placed before
@@ -122,5 +122,6 @@ route to slower flavours of the same footprint and took the result
 through the final stage and both ``signoff`` runs, the pair's stopped by
 the end of the session; its slacks are the block's ``signoff`` run's.
 r37 builds commit ``9c50364``, the RTL with the held ``ROW_NEXT`` write
-and the SLVT clock gate, from a clean checkout; its row gives its final
-stage and the router's DRC count.
+and the SLVT clock gate, from a clean checkout, to the GDS, the own
+checks and both ``signoff`` runs; its row gives the block's ``signoff``
+run, which passes, and the area is ``signoff``'s cell area.
