@@ -142,11 +142,21 @@ run, stopped with an error in ``rtl``: read_slang could not elaborate
 ``ICGx1_ASAP7_75t_SL``, since ``signoff`` loads only the flavours of the
 pair's own netlist. That run was stopped; with the SLVT sequential
 Liberty named for each corner, ``signoff run --only rtl`` passed 3 of 3
-items, and the whole run was made again. When this was written its
-``lvs`` had passed after 2,645 s with ``drc`` and ``levels`` running.
+items, and the whole run was made again. It ended after 3,637 s::
 
-``--record`` wrote the block's figures to ``runs/signoff.csv`` in the
-run's checkout.
+    PASS  rtl          3 of 3 items passed, 33 s
+    PASS  lvs          7 of 7 items passed, 2645 s
+    PASS  drc          3 of 3 items passed, 3628 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=255.83 period_ns=1 setup_slack_ns=0.044268 hold_slack_ns=0.022464 ...
+    SIGNOFF PASS cpe_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+The pair's IR drop is 0.36% on VDD and 0.16% on VSS (limit 1.0%), its
+setup +44.3 ps and hold +22.5 ps through the block's views (r14: +37.0
+and +14.5 ps).
+
+``--record`` wrote both levels' figures to ``runs/signoff.csv`` in the
+run's checkout; that file is committed with this record.
 
 Not run
 =======

@@ -18,10 +18,11 @@ clock buffers cyan, SLVT red).
 
 Main's RTL and flow are laid out in run r37 (`runs/r37_held_write.rst`):
 `make gds` from a clean clone of commit `9c50364`, whose RTL and flow are
-main's, in an empty build folder. On its final database the block's
+main's, in an empty build folder, and both `signoff` runs with the
+configuration of commit `e3cbb50`. On its final database the block's
 `signoff` run with `--record` gives **SIGNOFF PASS** (28 checks), and the
-pair's run had passed every check that had ended (lvs among them) with its
-DRC and levels checks still running when this was written. The project's
+pair's gives **SIGNOFF PASS** (28 checks, its levels check on the block's
+PASS). Main's design is signed off at both levels. The project's
 own checks pass on the same database: clock skew 48.2 ps at SS against 80,
 utilization 54.83% of the fixed core against 54% within a point, SLVT
 4.5%, the handoff spread, pin offsets, scan flush, both reset simulations,
@@ -53,7 +54,8 @@ Release 1.0 is commit `83fc3f8` (`doc/release.rst`), of the former RTL.
 Its release run, run r14 (`runs/r14_release.rst`), gave **SIGNOFF PASS**
 at both levels with `--record` and with `--release`, but missed the own
 utilization check (55.51% of the core), so release 1.0 is not signed off.
-`runs/signoff.csv` still holds release 1.0's record (run r14). Releases 1.0.1 (a flow
+`runs/signoff.csv` holds run r37's figures of both levels, written by its
+`--record` runs; release 1.0's are in that commit. Releases 1.0.1 (a flow
 that builds release 1.0 on other machines) and 1.1 (a flow that recovers
 area) are described in `doc/release.rst`; neither has a release run, and
 main's flow is release 1.1's with the port path expansion of run r33
@@ -97,7 +99,7 @@ block `signoff` run, whose RTL and benches are main's.
 | stand-alone SDC | equal to the block's own | both modes within 0.05 ps on 2,634 and 2,638 figures | r37 `make handoff-sdc-check` |
 | pair, flat | setup and hold with the lower copy's clock 80 ps early and late | met at SS and FF (setup +37.3 ps, hold +2.7 ps at FF); handoff hold +30.8 ps at FF with the lower clock 80 ps late | r37 `make pair-flat-timing` |
 | reset | no control output unknown after reset | all 11 known on the RTL and on the routed netlist | r37 `make reset-sim`, `reset-sim-netlist` |
-| pair | signed off | every check that had ended passed; DRC and levels still running | r37 signoff of `cpe_pair` |
+| pair | signed off | SIGNOFF PASS, 28 checks: IR 0.36% on VDD and 0.16% on VSS against 1.0%, setup +44.3 ps and hold +22.5 ps through the views, the level check on the block's PASS; the three corners name the SLVT sequential Liberty, since the copies' RTL instantiates the SLVT clock gate | r37 signoff of `cpe_pair` |
 
 ## What is open
 
@@ -177,10 +179,9 @@ of the abstract's strap segments, and the settings that make gives each
 stage from the global routes to the final database, with a stand-in for
 OpenROAD (`tests/stage_env_check.sh`, also on a Makefile whose stage
 settings reach other stages and on one whose last ECO round has no full
-route to fall back on, where it must fail). It took 48 minutes in a
-clean clone with an empty HOME at `nice -n 19` beside a 14-job `signoff`
-run (commit `8754efd`), and 26 minutes beside a layout run (commit
-`969a38a`).
+route to fall back on, where it must fail). It took 33 minutes in a
+clean clone with an empty HOME at `nice -n 19` beside the pair's 14-job
+`signoff` run (commit `e3cbb50`).
 
 `make signoff` rebuilds both levels to GDS, ECO included, and runs
 `signoff` on each and the project's own checks (`SIGNOFF_RUN=r14` names
